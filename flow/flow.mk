@@ -179,7 +179,16 @@ flow-clean:
 .PHONY: handoff
 
 handoff: $(FLOW_RESULTS)/6_final.gds
-	$(call flow_stage,7_handoff,openroad -no_init -exit -threads 4 flow/handoff.tcl)
+	rm -f build/handoff/mannar_dif*.lib
+	$(call flow_stage,7_handoff,HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    openroad -no_init -exit -threads 4 flow/handoff.tcl)
+	@for mode in cellular general; do for corner in slow typ fast; do \
+	    view=mannar_dif_$${mode}_$$corner; \
+	    MODEL_VIEW=build/handoff/$$view.lib HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	        openroad -no_init -exit -threads 4 scripts/handoff/check_model.tcl > $(FLOW_BUILD)/7_model_$$view.log 2>&1 \
+	        || { tail -n 40 $(FLOW_BUILD)/7_model_$$view.log; exit 1; }; \
+	    grep -h "^MODEL CHECK" $(FLOW_BUILD)/7_model_$$view.log; \
+	done; done
 	cp $(FLOW_RESULTS)/6_final.gds build/handoff/mannar_dif.gds
 	cp $(FLOW_RESULTS)/6_final.v build/handoff/mannar_dif.v
 	cp $(FLOW_RESULTS)/6_final.spef build/handoff/mannar_dif.spef
