@@ -3,9 +3,9 @@
 .. Faults found in the plan and the runs that cover them
 .. ============================================================================
 
-=======================
+========================
 Mannar-DIF design review
-=======================
+========================
 
 1. Scope
 ========
@@ -20,19 +20,19 @@ covers the row.
 
 The first review found these faults.
 
-====  ========  ==============================================================  ==============================================================  =============================================
+====  ========  ==============================================================  ==============================================================  ==============================================
 ID    Severity  Failing case                                                    Fix                                                             Covered by
-====  ========  ==============================================================  ==============================================================  =============================================
+====  ========  ==============================================================  ==============================================================  ==============================================
 R1    serious   At 122.88 MHz the half period is 4.069 ns. An OR2 cell in the   The gated clocks and the test multiplexer are combined by       ``scripts/clock/pulse.tcl`` at every corner,
-                clock path falls 80 ps slower than it rises at the slow          inverting stages whose errors cancel. 40 ps of duty-cycle       ``test=switch`` (``core_pulse_min_ns``) on RTL
-                corner, so the low phase of the core clock is 3.99 ns in every  distortion is budgeted from each pin to every sink and to        and both netlists
+                clock path falls 80 ps slower than it rises at the slow         inverting stages whose errors cancel. 40 ps of duty-cycle       ``test=switch`` (``core_pulse_min_ns``) on RTL
+                corner, so the low phase of the core clock is 3.99 ns in every  distortion is budgeted from each pin to every sink and to       and both netlists
                 cycle, under the 4.0 ns limit.                                  ``clk_fwd``.
-R2    serious   The first insertion split left no derate and gave the tree      Switch 0.65, trunk 0.45 (three ``sg13g2_buf_16``), tree 1.25,    ``scripts/clock/insertion.tcl`` on the trial
+R2    serious   The first insertion split left no derate and gave the tree      Switch 0.65, trunk 0.45 (three ``sg13g2_buf_16``), tree 1.25,   ``scripts/clock/insertion.tcl`` on the trial
                 1.0 ns for sinks 1,545 um away in five fanout-8 levels; 5%      derate 0.12, reserve 0.23 ns, confirmed by a trial tree.        tree and every routed run
                 late derate on 2.6 ns gives 2.73 ns against the 2.7 ns cap.
 R3    serious   Four macros on the south edge need 2,073 um against a core      ``u_coef`` moves to the west edge above ``u_hist0``, facing     ``scripts/flow_check`` in CI, placement in
                 2,047 um wide, with no gap for the 19 scan pins.                its pins. East pins sit above the odd trace pair.               ``signoff run --early``
-R4    serious   In the general mode, ``rst_ctrl_n`` alone reset ``CLK_SEL`` to  The switch and ``CLK_SEL`` reset only with both pins low. A       ``test=general`` (control reset in mid-sweep),
+R4    serious   In the general mode, ``rst_ctrl_n`` alone reset ``CLK_SEL`` to  The switch and ``CLK_SEL`` reset only with both pins low. A     ``test=general`` (control reset in mid-sweep),
                 A and moved the core clock under a stream launched on B; a      ``CLK_SEL`` write is checked by the core and refused while a    ``test=switch`` (write during a sweep)
                 ``CLK_SEL`` write during a sweep did the same.                  sweep is active or armed.
 R5    serious   An overrun beat with ``bucket_last`` at C = 4 and one-sample    Only an overrun beat's data is dropped. Its markers are merged  ``test=overrun``
@@ -48,20 +48,20 @@ R9    serious   A lower adjacent channel ahead of its main channel had no       
                 stored power when the main channel completed.                   bin.
 R10   serious   Eight chains within 10% of their mean need the control domain   Chains 0 to 6 hold the core domain, balanced within 10%.        ``scripts/flow_check``, shift simulation
                 to hold an eighth of the flops. It holds about 150.             Chain 7 holds the control domain.                               through every chain
-R11   minor     The SRAM inputs need up to 1.05 ns of hold at the slow corner,  About 0.5 ns of hold delay budgeted on SRAM inputs, SRAM         hold at slow and fast corners in
+R11   minor     The SRAM inputs need up to 1.05 ns of hold at the slow corner,  About 0.5 ns of hold delay budgeted on SRAM inputs, SRAM        hold at slow and fast corners in
                 about 1.2 ns at a slow clock edge, against 0.9 ns planned.      clocks 0.3 ns early.                                            ``signoff run``, every mode
 R12   minor     ``rst_core_n`` falling just after an SRAM write edge cleared    SRAM enables and write enables come from flops without an       ``test=resets``
                 the enable flops inside the macro's hold window.                asynchronous reset, cleared by a synchronized reset.
-====  ========  ==============================================================  ==============================================================  =============================================
+====  ========  ==============================================================  ==============================================================  ==============================================
 
 3. Second review
 ================
 
 The second review found these faults. They were fixed in the specification before the RTL was written.
 
-====  ========  ==============================================================  ==============================================================  =============================================
+====  ========  ==============================================================  ==============================================================  ===================================
 ID    Severity  Failing case                                                    Fix                                                             Covered by
-====  ========  ==============================================================  ==============================================================  =============================================
+====  ========  ==============================================================  ==============================================================  ===================================
 S1    serious   Channel power added undivided bucket sums. A full-scale tone    Each bucket's sum is divided by its count through an            ``test=fullscale``, ``test=cpower``
                 over 30,000-sample buckets and 1,024 bins reaches 2^70.9 and    interpolated reciprocal, so a bin contributes its mean power
                 wraps the 64-bit accumulator, and the result grew with dwell    (below 2^48), and a segment of 1,024 bins stays below 2^58.
@@ -82,4 +82,4 @@ S5    serious   The first outputs of a sweep were filtered from the previous    
 S6    serious   Two consecutive samples with ``bucket_last``, the second an     An output carries a count of merged bucket ends, and the point  ``test=overrun``
                 overrun, merged into one bit, so the point index advanced       index advances by it. Skipped points keep their contents.
                 once instead of twice.
-====  ========  ==============================================================  ==============================================================  =============================================
+====  ========  ==============================================================  ==============================================================  ===================================

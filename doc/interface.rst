@@ -3,9 +3,9 @@
 .. Ports, registers and host-access rules of Mannar-DIF
 .. ============================================================================
 
-==============================
+================================
 Mannar-DIF interface description
-==============================
+================================
 
 1. Ports
 ========
@@ -120,28 +120,28 @@ Trace                0x8000 to 0x9FFF       read only    served in a free cycle 
 The registers of the control and status window are listed here. The reset value applies after a core reset, except for
 ``CLK_SEL``, which resets only when both reset pins are low, and ``CLK_STATUS``, which is read in the control domain.
 
-==========  ================  ======  ===========  ============================================================
-Offset      Name              Access  Reset        Fields
-==========  ================  ======  ===========  ============================================================
-0x00        ``ID``            RO      0x4D444946   block identifier
-0x04        ``CTRL``          RW      0            [0] ENABLE, [1] SINGLE (W1, reads 1 while pending), [2] CLEAR (W1, reads 0)
-0x08        ``STATUS``        RO      0            [0] ACTIVE, [1] ARMED, [2] CLEARING
-0x0C        ``IRQ_STATUS``    W1C     0            [0] SWEEP_DONE, [1] OVERRUN, [2] ACLR_FAIL, [3] MASK_FAIL, [4] LATE, [5] POINTS_LOST, [6] TABLE_ERR
-0x10        ``IRQ_ENABLE``    RW      0            bits as ``IRQ_STATUS``
-0x14        ``CLK_SEL``       RW      0            [0] source of the core clock: 0 ``clk_a``, 1 ``clk_b``
-0x18        ``CLK_STATUS``    RO      0            [0] source now running, [1] switch in progress
-0x20        ``RBW``           RW      0x004        [7:0] CPS, cycles a sample (4 to 128), [8] COEF_SET
-0x24        ``VBW``           RW      0x8000       [15:0] ALPHA, Q0.16
-0x28        ``SETTLE``        RW      0x00000100   [15:0] THRESH, Q8.8 dB, [19:16] RATE_SHIFT
-0x2C        ``DETECT``        RW      0            [1:0] MODE, [7:4] AVG_SHIFT
-0x30        ``CPOWER``        RW      0            [0] ENABLE
-0x40        ``SWEEP_COUNT``   RO      0            [15:0] completed sweeps, wraps
-0x44        ``OVERRUN_COUNT`` RO      0            [15:0] overrun beats, saturating
-0x48        ``POINT_COUNT``   RO      0            [10:0] points of the last completed sweep (last index + 1, saturating at 2047)
-0x50        ``ACLR_FAIL``     RO      0            [i] verdict of entry i, 1 = fail
-0x54        ``MASK_FAIL``     RO      0            [i] verdict of entry 32 + i, 1 = fail
-0x80-0xFC   ``RESULT``        RO      0            word w: [15:0] result of entry 2w, [31:16] result of entry 2w + 1
-==========  ================  ======  ===========  ============================================================
+==========  ====================  ======  ===========  ===================================================================================================
+Offset      Name                  Access  Reset        Fields
+==========  ====================  ======  ===========  ===================================================================================================
+0x00        ``ID``                RO      0x4D444946   block identifier
+0x04        ``CTRL``              RW      0            [0] ENABLE, [1] SINGLE (W1, reads 1 while pending), [2] CLEAR (W1, reads 0)
+0x08        ``STATUS``            RO      0            [0] ACTIVE, [1] ARMED, [2] CLEARING
+0x0C        ``IRQ_STATUS``        W1C     0            [0] SWEEP_DONE, [1] OVERRUN, [2] ACLR_FAIL, [3] MASK_FAIL, [4] LATE, [5] POINTS_LOST, [6] TABLE_ERR
+0x10        ``IRQ_ENABLE``        RW      0            bits as ``IRQ_STATUS``
+0x14        ``CLK_SEL``           RW      0            [0] source of the core clock: 0 ``clk_a``, 1 ``clk_b``
+0x18        ``CLK_STATUS``        RO      0            [0] source now running, [1] switch in progress
+0x20        ``RBW``               RW      0x004        [7:0] CPS, cycles a sample (4 to 128), [8] COEF_SET
+0x24        ``VBW``               RW      0x8000       [15:0] ALPHA, Q0.16
+0x28        ``SETTLE``            RW      0x00000100   [15:0] THRESH, Q8.8 dB, [19:16] RATE_SHIFT
+0x2C        ``DETECT``            RW      0            [1:0] MODE, [7:4] AVG_SHIFT
+0x30        ``CPOWER``            RW      0            [0] ENABLE
+0x40        ``SWEEP_COUNT``       RO      0            [15:0] completed sweeps, wraps
+0x44        ``OVERRUN_COUNT`` RO          0            [15:0] overrun beats, saturating
+0x48        ``POINT_COUNT``       RO      0            [10:0] points of the last completed sweep (last index + 1, saturating at 2047)
+0x50        ``ACLR_FAIL``         RO      0            [i] verdict of entry i, 1 = fail
+0x54        ``MASK_FAIL``         RO      0            [i] verdict of entry 32 + i, 1 = fail
+0x80-0xFC   ``RESULT``            RO      0            word w: [15:0] result of entry 2w, [31:16] result of entry 2w + 1
+==========  ====================  ======  ===========  ===================================================================================================
 
 ``RBW``, ``VBW``, ``SETTLE``, ``DETECT`` and ``CPOWER`` are the shadow settings of section 6.2 of the specification. A read
 returns the shadow value. ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its ``IRQ_ENABLE`` bit.

@@ -3,9 +3,9 @@
 .. Detailed routing of the run 006 database
 .. ============================================================================
 
-=====================================================
+======================================================
 Run 008: detailed routing of the global-route database
-=====================================================
+======================================================
 
 Setup at global route read -1.03 ns in run 006, 0.9 ns worse than at placement on the same paths. To learn whether
 that figure is real, and how long the router takes, the antenna-repaired database of run 006 was routed, filled and

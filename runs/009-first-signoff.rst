@@ -44,15 +44,15 @@ endpoints), with the rest as above but clean routing.
 Own checks on the final database and netlist
 ============================================
 
-=====================================  ====================================================  =========
-Check                                  Result                                                 Limit
-=====================================  ====================================================  =========
-insertion clk_a / clk_b, slow          2.115 / 2.123 ns, within 0.008 ns                     2.7, 0.3
-skew over 7,295 core sinks             0.476 ns                                               0.6
-shortest phase slow / typ / fast       4.008 / 4.033 / 4.042 ns (sinks), 4.041 at clk_fwd   4.0
-scan shift, eight chains               8 passed (1,039 to 1,040 core flops, 181 control)     all
-four-state outputs after reset         5 passed                                               all
-=====================================  ====================================================  =========
+=====================================  ======================================================  =========
+Check                                  Result                                                  Limit
+=====================================  ======================================================  =========
+insertion clk_a / clk_b, slow          2.115 / 2.123 ns, within 0.008 ns                       2.7, 0.3
+skew over 7,295 core sinks             0.476 ns                                                0.6
+shortest phase slow / typ / fast       4.008 / 4.033 / 4.042 ns (sinks), 4.041 at clk_fwd      4.0
+scan shift, eight chains               8 passed (1,039 to 1,040 core flops, 181 control)       all
+four-state outputs after reset         5 passed                                                all
+=====================================  ======================================================  =========
 
 The clock-switch test on the final netlist is the bench's ``test=switch`` run inside the gatesim check, which passed
 on ``layout/final.v`` written by the sign-off command from ``build/flow/results/6_final.odb``.

@@ -11,20 +11,20 @@ Every run that decided something has a record in this folder. The table gives th
 figures. Setup and hold are the worst slack in the cellular mode at the slow and fast corner, from the flow's own
 timing with estimated parasitics unless a row says otherwise.
 
-=====  =========================  ==============  ========  =========  ===========  ==========  ======  ==========  =========================
-Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)    Overflow    DRC     Area (um2)  Record
-=====  =========================  ==============  ========  =========  ===========  ==========  ======  ==========  =========================
-001    648751a (working tree)     synthesis       n/a       n/a        n/a          n/a         n/a     1,327,974   ``001-first-synthesis.rst``
-002    648751a (working tree)     placement       -0.95     -17.44     not repaired n/a         n/a     1,589,397   ``002-first-placement.rst``
-003    648751a (working tree)     trial tree      n/a       n/a        -2.09        n/a         n/a     n/a         ``002-first-placement.rst``
-004    d0c4351                    placement       -0.18     -1.17      not repaired n/a         n/a     n/a         ``004-retime.rst``
-005    d0c4351 + bench            bench           n/a       n/a        n/a          n/a         n/a     n/a         ``005-verification.rst``
-006    d0c4351                    global route    -1.03     -100.6     +0.030       0           n/a     1,020,972   ``006-clock-tree-global-route.rst``
-007    ee94a32                    placement       +0.13     0          not repaired n/a         n/a     1,613,000   ``007-retime-2.rst``
-008    d0c4351                    routed          +0.046    0          -0.152       0           0       1,021,092   ``008-route-trial.rst``
-009    ee94a32                    sign-off        -0.029    -0.048     -0.006       0           0       1,042,409   ``009-first-signoff.rst``
-010    60c4b82                    sign-off        -0.109    -0.168     met          0           0       1,045,866   ``010-signoff-margins.rst``
-=====  =========================  ==============  ========  =========  ===========  ==========  ======  ==========  =========================
+=====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =========================
+Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)     Overflow    DRC     Area (um2)  Record
+=====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =========================
+001    648751a (working tree)     synthesis       n/a       n/a        n/a           n/a         n/a     1,327,974   ``001-first-synthesis.rst``
+002    648751a (working tree)     placement       -0.95     -17.44     not repaired  n/a         n/a     1,589,397   ``002-first-placement.rst``
+003    648751a (working tree)     trial tree      n/a       n/a        -2.09         n/a         n/a     n/a         ``002-first-placement.rst``
+004    d0c4351                    placement       -0.18     -1.17      not repaired  n/a         n/a     n/a         ``004-retime.rst``
+005    d0c4351 + bench            bench           n/a       n/a        n/a           n/a         n/a     n/a         ``005-verification.rst``
+006    d0c4351                    global route    -1.03     -100.6     +0.030        0           n/a     1,020,972   ``006-clock-tree-global-route.rst``
+007    ee94a32                    placement       +0.13     0          not repaired  n/a         n/a     1,613,000   ``007-retime-2.rst``
+008    d0c4351                    routed          +0.046    0          -0.152        0           0       1,021,092   ``008-route-trial.rst``
+009    ee94a32                    sign-off        -0.029    -0.048     -0.006        0           0       1,042,409   ``009-first-signoff.rst``
+010    60c4b82                    sign-off        -0.109    -0.168     met           0           0       1,045,866   ``010-signoff-margins.rst``
+=====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =========================
 
 Area is the standard-cell area with buffers for synthesis, and the design area with the SRAMs for placement. Run 009
 gives the sign-off command's figures, with its 37 minimum-area markers counted under DRC of the router's checker; the
