@@ -3,9 +3,9 @@
 .. Mannar-DIF block specification
 .. ============================================================================
 
-=============================
+==============================
 Mannar-DIF block specification
-=============================
+==============================
 
 1. Design
 =========
@@ -49,16 +49,16 @@ The sizing parameter ``LANES`` is the number of complex MAC lanes. Its value is 
 
 The block has four clock pins and two generated clocks. The constraint files use the names of this table in every mode.
 
-==============  ===========================  =====  ========  ============  ==============================================
-SDC name        Pin or point                 Edge   MHz       Period (ns)   Relation
-==============  ===========================  =====  ========  ============  ==============================================
-``clk_a``       ``clk_a``                    west   122.88    8.138         asynchronous to ``clk_b`` and ``clk_ctrl``
-``clk_b``       ``clk_b``                    west   100       10.000        asynchronous to ``clk_a`` and ``clk_ctrl``
-``clk_ctrl``    ``clk_ctrl``                 north  61.44     16.276        asynchronous to the core
-``scan_clk``    ``scan_clk``                 south  25        40.000        shift only
-``clk_core``    ``u_clock_switch/u_core_nand/Y``    as selected             generated, combinational, master per mode
-``clk_fwd``     port ``clk_fwd``             east   as core                 generated at the port from ``clk_core``
-==============  ===========================  =====  ========  ============  ==============================================
+==============  ================================  =====  ===========  ============  ==========================================
+SDC name        Pin or point                      Edge   MHz          Period (ns)   Relation
+==============  ================================  =====  ===========  ============  ==========================================
+``clk_a``       ``clk_a``                         west   122.88       8.138         asynchronous to ``clk_b`` and ``clk_ctrl``
+``clk_b``       ``clk_b``                         west   100          10.000        asynchronous to ``clk_a`` and ``clk_ctrl``
+``clk_ctrl``    ``clk_ctrl``                      north  61.44        16.276        asynchronous to the core
+``scan_clk``    ``scan_clk``                      south  25           40.000        shift only
+``clk_core``    ``u_clock_switch/u_core_nand/Y``         as selected                generated, combinational, master per mode
+``clk_fwd``     port ``clk_fwd``                  east   as core                    generated at the port from ``clk_core``
+==============  ================================  =====  ===========  ============  ==========================================
 
 2.2 Clock switch
 ----------------
@@ -252,7 +252,7 @@ relies on the spacing of at least four cycles between samples.
 5.6 Settling monitor
 --------------------
 
-The settling error is e_abs = min(|err >>> 8|, 65535) in Q8.8 dB. With the settings ``THRESH`` (16 bits, Q8.8 dB) and
+The settling error is ``e_abs = min(|err >>> 8|, 65535)`` in Q8.8 dB. With the settings ``THRESH`` (16 bits, Q8.8 dB) and
 ``RATE_SHIFT`` (4 bits):
 
     if e_abs > THRESH :  r = -min((e_abs - THRESH) >> RATE_SHIFT, 128)
@@ -447,14 +447,14 @@ at C = 4.
 The block has eight SRAMs of the PDK. Each sits behind a wrapper that ties the BIST inputs inactive and the delay input
 to 1, and uses only the listed ports.
 
-=====================================  ======================================  ================  ===============================
-Instance (wrapper)                     Macro                                   Size (um)         Use
-=====================================  ======================================  ================  ===============================
-``u_coef``                             RM_IHPSG13_1P_256x32_c2_bm_bist         416.6 x 118.8     coefficients
-``u_hist0``, ``u_hist1``               RM_IHPSG13_2P_256x32_c2_bm_bist         702.8 x 137.0     tap history, {Q, I}
-``u_trace_e0``, ``_e1``, ``_o0``, ``_o1``  RM_IHPSG13_1P_512x32_c2_bm_bist     416.6 x 191.3     trace points
-``u_segments``                         RM_IHPSG13_1P_64x64_c2_bm_bist          784.5 x 64.4      segment table
-=====================================  ======================================  ================  ===============================
+=========================================  ======================================  ================  ===================
+Instance (wrapper)                         Macro                                   Size (um)         Use
+=========================================  ======================================  ================  ===================
+``u_coef``                                 RM_IHPSG13_1P_256x32_c2_bm_bist         416.6 x 118.8     coefficients
+``u_hist0``, ``u_hist1``                   RM_IHPSG13_2P_256x32_c2_bm_bist         702.8 x 137.0     tap history, {Q, I}
+``u_trace_e0``, ``_e1``, ``_o0``, ``_o1``  RM_IHPSG13_1P_512x32_c2_bm_bist         416.6 x 191.3     trace points
+``u_segments``                             RM_IHPSG13_1P_64x64_c2_bm_bist          784.5 x 64.4      segment table
+=========================================  ======================================  ================  ===================
 
 The 512x32 read takes 6.4 ns from the clock at the slow corner, so its read data goes straight into a register. The
 SRAM inputs need up to 1.05 ns of hold at the slow corner (1.03 ns on the two-port data inputs, 1.05 ns on the 64x64)
@@ -559,21 +559,25 @@ Pins lie on the edges given in the interface description, and every SRAM has its
 its logic (R0 on the north side of its logic, MX on the south side). No macro is rotated by 90 degrees. The macros are
 placed from west to east along the data flow.
 
-================  ==========================================================================  ============
-Macro             Place                                                                       Orientation
-================  ==========================================================================  ============
-``u_hist0``       south-west corner, flush with both edges                                    MX
-``u_coef``        west edge above ``u_hist0``, pins facing it across the channel of lane 0   R0
-``u_hist1``       north-west corner, flush with both edges                                    R0
-``u_segments``    north edge, east of ``u_hist1``                                             R0
-``u_trace_e*``    south edge, east part, flush with the east edge                             MX
+================  ===========================================================================  ===========
+Macro             Place                                                                        Orientation
+================  ===========================================================================  ===========
+``u_hist0``       south-west corner, flush with both edges                                     MX
+``u_coef``        west edge above ``u_hist0``, pins facing it across the channel of lane 0     R0
+``u_hist1``       north-west corner, flush with both edges                                     R0
+``u_segments``    north edge, east of ``u_hist1``                                              R0
+``u_trace_e*``    south edge, east part, flush with the east edge                              MX
 ``u_trace_o*``    above the even pair, flush with the east edge, with ``trace_store`` between  R0
-================  ==========================================================================  ============
+================  ===========================================================================  ===========
 
 Channels between macros are at least 40 um wide and carry a soft placement blockage. The FIR and its lanes lie between
 the two history SRAMs, the log-video path and the channel-power engine take the centre, and the host interface the
 north-east. The output stage and the east pins lie on the east edge above the odd trace pair. The scan pins use the gap
 in the south row between ``u_hist0`` and the even trace pair.
+
+Lane 1 lies north of ``u_coef``, whose pins face lane 0 in the south channel, so lane 1's coefficients pass round the
+end of the macro. Every SRAM output whose loads lie beyond the macro's far edge gets a buffer 4 um outside its pin edge
+during placement, which keeps the long route off the macro's 64 fF output limit.
 
 11.3 Power grid
 ---------------
@@ -657,4 +661,27 @@ Target                                  Script
 insertion delay and skew                ``scripts/clock/insertion.tcl``
 high and low phase of ``clk_core``      ``scripts/clock/pulse.tcl``
 floorplan, pins, macros, chains         ``scripts/flow_check/check_floorplan.tcl``
+scan shift through every chain          ``scripts/scan/scan_sim.py``
+control outputs after reset (4-state)   ``scripts/xcheck/xcheck.py``
+hand-off timing views                   ``scripts/handoff/check_model.tcl``
 ======================================  ===========================================================
+
+14.1 Flow margins
+-----------------
+
+The flow repairs to margins beyond the limits, because sign-off scales the extraction by 1.12 at the slow corner and
+0.88 at the fast one, and detailed routes differ from the global routes that the last repair sees. The margins are
+given in this table with the run that set each one.
+
+=========================================  =============  ========================================================
+Margin                                     Value          Reason
+=========================================  =============  ========================================================
+setup, after the tree and at global route  0.15 ns        sign-off read setup 0.19 ns worse than the flow, run 009
+hold, after the tree                       0.12 ns        SRAM inputs read 0.1 ns worse at sign-off, run 009
+hold, at global route                      0.20 ns        detailed routes took 0.11 ns from SRAM inputs, run 010
+transition, every net                      1.0 ns         a size-1 gate on a long route missed setup, run 010
+ECO start, setup and hold                  0.15, 0.05 ns  a routed design below these gets an ECO round
+=========================================  =============  ========================================================
+
+An ECO round repairs on the extracted routes and then routes every net again from its guides, because an incremental
+detailed route rewrote the clock tree's nets and left some of them open (run 010).

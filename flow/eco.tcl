@@ -104,7 +104,7 @@ if {$step eq "round"} {
     }
 
     # --------------------------------------------------------------------------
-    # Setup, then hold, at both corners
+    # Slew and capacitance, setup, then hold, at both corners
     # --------------------------------------------------------------------------
     # The global router follows the repair's changes from here on. Without
     # it, the first resized cell or swapped pin stops the session in the
@@ -112,6 +112,7 @@ if {$step eq "round"} {
     # grt::have_routes had loaded them, repair_timing read setup 0.9 ns worse
     # after two resized cells.
     global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
 
     # Setup is repaired only where the cellular figures miss it: on this
     # database repair_timing -setup stops with RSZ-0074 once it resizes a
@@ -193,6 +194,19 @@ if {$step eq "round"} {
     # to the detailed router, which sees every wire.
     global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_4_congestion.rpt
 
+    # Every net is then routed again from its guides. An incremental detailed
+    # route rewrote the clock tree's nets and left some of them open at their
+    # Metal1 pins (26 in run 010, 3 with the tree's rule taken off), while a
+    # full route of the same guides left none.
+    proc destroy_wires {block} {
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+
+    destroy_wires $block
     detailed_route \
         -output_drc $build_dir/5_4_eco_drc.rpt \
         -or_seed 1 \
@@ -203,6 +217,7 @@ if {$step eq "round"} {
     for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
         repair_antennas sg13g2_antennanp
         puts "ECO congested guides written again: [unmark_congested_guides $block]"
+        destroy_wires $block
         detailed_route \
             -output_drc $build_dir/5_4_eco_drc.rpt \
             -or_seed 1 \

@@ -88,6 +88,44 @@ if {$step eq "detail"} {
     estimate_parasitics -placement
 
     # --------------------------------------------------------------------------
+    # SRAM outputs bound for the far side of their macro
+    # --------------------------------------------------------------------------
+    # An SRAM's pins lie on one long edge, and a load beyond the opposite edge
+    # is reached only round the macro's end. Placement sees the straight
+    # distance, so such read data reached 76 fF against the macro's 64 fF once
+    # routed (lane 1's coefficients, run 010). Each such output gets a buffer
+    # 4 um outside its pin edge, which then drives the long route.
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
+    set count  0
+    foreach instance [$block getInsts] {
+        if {![[$instance getMaster] isBlock]} continue
+        set box    [$instance getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach iterm [$instance getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set bottom [expr {$pin_y < $middle}]
+            set far 0
+            foreach load [$net getITerms] {
+                if {$load eq $iterm} continue
+                lassign [$load getAvgXY] found load_x load_y
+                if {($bottom && $load_y > [$box yMax]) || (!$bottom && $load_y < [$box yMin])} {
+                    set far 1
+                }
+            }
+            if {!$far} continue
+            set y [expr {($bottom ? [$box yMin] - 4 * $dbu : [$box yMax] + 4 * $dbu) / double($dbu)}]
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer \
+                -location [list [expr {$pin_x / double($dbu)}] $y] -buffer_name sram_out_ -net_name sram_read_
+            incr count
+        }
+    }
+    puts "PLACE SRAM outputs buffered at the pin: $count"
+
+    # --------------------------------------------------------------------------
     # Electrical repair
     # --------------------------------------------------------------------------
     repair_design -slew_margin 20 -cap_margin 20

@@ -67,7 +67,10 @@ if {$step eq "global"} {
     repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 75 \
         -sequence "unbuffer,sizeup,swap,clone,split"
 
-    repair_timing -hold -setup_margin 0.10 -hold_margin 0.12 -max_utilization 75
+    # Detailed routes took up to 0.11 ns of hold from the two-port SRAMs' data
+    # inputs that global routes had met with 0.12 ns (run 010), so the margin
+    # here is wider than after the tree.
+    repair_timing -hold -setup_margin 0.10 -hold_margin 0.20 -max_utilization 75
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
