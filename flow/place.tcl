@@ -88,42 +88,56 @@ if {$step eq "detail"} {
     estimate_parasitics -placement
 
     # --------------------------------------------------------------------------
-    # SRAM outputs bound for the far side of their macro
+    # SRAM pins whose net lies beyond the far side of their macro
     # --------------------------------------------------------------------------
-    # An SRAM's pins lie on one long edge, and a load beyond the opposite edge
-    # is reached only round the macro's end. Placement sees the straight
-    # distance, so such read data reached 76 fF against the macro's 64 fF once
-    # routed (lane 1's coefficients, run 010). Each such output gets a buffer
-    # 4 um outside its pin edge, which then drives the long route.
+    # An SRAM's pins lie on one long edge, and logic beyond the opposite edge is
+    # reached only round the macro's end. Placement sees the straight distance,
+    # so lane 1's coefficient read data reached 76 fF against the macro's 64 fF
+    # once routed (run 010), and the host's coefficient write data 0.82 ns of
+    # slew against 0.60 ns (run 011). Each such pin gets a buffer 4 um outside
+    # its pin edge: an output drives the long route through it, and an input is
+    # driven from it.
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
-    set count  0
+    set outputs 0
+    set inputs  0
     foreach instance [$block getInsts] {
         if {![[$instance getMaster] isBlock]} continue
         set box    [$instance getBBox]
         set middle [expr {([$box yMin] + [$box yMax]) / 2}]
         foreach iterm [$instance getITerms] {
             set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} continue
             lassign [$iterm getAvgXY] found pin_x pin_y
             set bottom [expr {$pin_y < $middle}]
             set far 0
-            foreach load [$net getITerms] {
-                if {$load eq $iterm} continue
-                lassign [$load getAvgXY] found load_x load_y
-                if {($bottom && $load_y > [$box yMax]) || (!$bottom && $load_y < [$box yMin])} {
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                if {![$iterm isOutputSignal] && ![$other isOutputSignal]} continue
+                if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} continue
+                lassign [$other getAvgXY] found other_x other_y
+                if {($bottom && $other_y > [$box yMax]) || (!$bottom && $other_y < [$box yMin])} {
                     set far 1
                 }
             }
             if {!$far} continue
-            set y [expr {($bottom ? [$box yMin] - 4 * $dbu : [$box yMax] + 4 * $dbu) / double($dbu)}]
-            insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer \
-                -location [list [expr {$pin_x / double($dbu)}] $y] -buffer_name sram_out_ -net_name sram_read_
-            incr count
+
+            set location [list [expr {$pin_x / double($dbu)}] \
+                              [expr {($bottom ? [$box yMin] - 4 * $dbu : [$box yMax] + 4 * $dbu) / double($dbu)}]]
+            set pin [sta::find_pin "[$instance getName]/[[$iterm getMTerm] getName]"]
+            if {[$iterm isOutputSignal]} {
+                insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $buffer \
+                    -location $location -buffer_name sram_out_ -net_name sram_read_
+                incr outputs
+            } else {
+                insert_buffer -load_pins $pin \
+                    -buffer_cell $buffer -location $location -buffer_name sram_in_ -net_name sram_write_
+                incr inputs
+            }
         }
     }
-    puts "PLACE SRAM outputs buffered at the pin: $count"
+    puts "PLACE SRAM pins buffered at the macro: $outputs outputs, $inputs inputs"
 
     # --------------------------------------------------------------------------
     # Electrical repair

@@ -24,8 +24,9 @@ Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)
 008    d0c4351                    routed          +0.046    0          -0.152        0           0       1,021,092   ``008-route-trial.rst``
 009    ee94a32                    sign-off        -0.029    -0.048     -0.006        0           0       1,042,409   ``009-first-signoff.rst``
 010    60c4b82                    sign-off        -0.109    -0.168     met           0           0       1,045,866   ``010-signoff-margins.rst``
+011    e6f6626                    sign-off        +0.503    0          +0.043        0           0       1,111,679   ``011-transition-limit.rst``
 =====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =========================
 
-Area is the standard-cell area with buffers for synthesis, and the design area with the SRAMs for placement. Run 009
-gives the sign-off command's figures, with its 37 minimum-area markers counted under DRC of the router's checker; the
-KLayout deck found none.
+Area is the standard-cell area with buffers for synthesis, the design area with the SRAMs for placement, and the
+standard-cell area for the sign-off runs. From run 009 on, the figures are the sign-off command's, over every mode and
+corner. Run 009 counts its 37 minimum-area markers under DRC of the router's checker, while the KLayout deck found none.
