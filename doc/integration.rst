@@ -12,7 +12,8 @@ Mannar-DIF integration notes
 
 ``mannar_dif`` is a hard block with its signal pins on Metal2 to Metal5 along its four edges and its supply pins on
 vertical TopMetal1 straps. TopMetal2 is free for the chip's grid, which feeds the block where its straps cross the
-TopMetal1 pins. The outline is twice as wide as tall, so the block sits in the row of IF blocks between the
+TopMetal1 pins. The block's drop figure assumes horizontal TopMetal2 straps at a pitch of 300 um or less, each with a
+via array to every TopMetal1 pin that it crosses (section 11.3 of the specification). The outline is twice as wide as tall, so the block sits in the row of IF blocks between the
 downconverter (west) and its east neighbor. The outline of the current floorplan is given in section 11.1 of the
 specification, and it is frozen together with the RTL.
 

@@ -576,8 +576,9 @@ north-east. The output stage and the east pins lie on the east edge above the od
 in the south row between ``u_hist0`` and the even trace pair.
 
 Lane 1 lies north of ``u_coef``, whose pins face lane 0 in the south channel, so lane 1's coefficients pass round the
-end of the macro. Every SRAM output whose loads lie beyond the macro's far edge gets a buffer 4 um outside its pin edge
-during placement, which keeps the long route off the macro's 64 fF output limit.
+end of the macro. Every SRAM pin whose net reaches beyond the macro's far edge gets a buffer 4 um outside its pin edge
+during placement. On an output it keeps the long route off the macro's 64 fF output limit, and on an input it keeps
+the slew at the pin within the macro's characterized range.
 
 11.3 Power grid
 ---------------
@@ -585,6 +586,12 @@ during placement, which keeps the long route off the macro's 64 fF output limit.
 The grid uses Metal1 rails, horizontal Metal5 straps that also cross each SRAM's Metal4 supply pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``), and vertical TopMetal1 straps that are the block's supply pins. TopMetal2 is left to the chip.
 Signals route on Metal2 to Metal5. The static drop limit is 2% per rail at the activity of a sustained sweep.
+
+The chip's horizontal TopMetal2 straps feed the block where they cross its TopMetal1 pins. Their pitch belongs to the
+chip, so the block is analyzed with rows of crossings every 300 um, the first 150 um above the core's lower edge, which
+gives four rows and 262 feed points. ``scripts/power/feed_points.tcl`` writes these points from the power grid into the
+sign-off configuration. A chip grid with a coarser pitch must repeat the analysis at the top, where the block's share
+adds to the chip's own drop.
 
 11.4 Clock tree
 ---------------
@@ -652,8 +659,9 @@ Run                   Content
 
 The level ``mannar_dif`` is signed off by the ``signoff`` command with the configuration ``signoff/mannar_dif.toml``,
 which includes the specification's locked limits. The modes are ``cellular``, ``general`` and ``shift``, in that order,
-each at the slow, typical and fast corners of the PDK. The project's own scripts cover what the command does not
-measure.
+each at the slow, typical and fast corners of the PDK. The static drop is analyzed with the feed points of section
+11.3, which the configuration includes from ``signoff/mannar_dif.feeds.toml``. The project's own scripts cover what the
+command does not measure.
 
 ======================================  ===========================================================
 Target                                  Script

@@ -23,7 +23,7 @@ define flow_stage
 	@$(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -n 40 $(FLOW_BUILD)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts repair route eco final flow-report flow-ci flow-check flow-clean
+.PHONY: synth floorplan place cts repair route eco final flow-report flow-ci flow-check feeds feeds-check flow-clean
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -163,11 +163,25 @@ flow-report:
 # ------------------------------------------------------------------------------
 # Continuous integration: through global placement, then the floorplan check
 # ------------------------------------------------------------------------------
-flow-ci: $(FLOW_BUILD)/3_2_scan.odb flow-check
+flow-ci: $(FLOW_BUILD)/3_2_scan.odb flow-check feeds-check
 
 flow-check: $(FLOW_BUILD)/3_2_scan.odb
 	$(call flow_stage,3_check,FLOW_DB=$(FLOW_BUILD)/3_2_scan.odb $(FLOW_OPENROAD) scripts/flow_check/check_floorplan.tcl)
 	@grep -E "^(PASS|FAIL)" $(FLOW_BUILD)/3_check.log
+
+# The sign-off configuration includes the supply feed points, which follow the
+# power grid. The committed file must match the grid that the floorplan built.
+FEEDS_FILE ?= signoff/mannar_dif.feeds.toml
+
+feeds: $(FLOW_BUILD)/2_4_pdn.odb
+	FEEDS_DB=$< FEEDS_FILE=$(FEEDS_FILE) openroad -no_init -exit scripts/power/feed_points.tcl
+
+feeds-check: $(FLOW_BUILD)/2_4_pdn.odb
+	@FEEDS_DB=$< FEEDS_FILE=$(FLOW_BUILD)/feeds.toml openroad -no_init -exit scripts/power/feed_points.tcl > $(FLOW_BUILD)/feeds.log 2>&1 \
+	    || { tail -n 20 $(FLOW_BUILD)/feeds.log; exit 1; }
+	@diff -q $(FEEDS_FILE) $(FLOW_BUILD)/feeds.toml > /dev/null \
+	    && echo "PASS feeds: $(FEEDS_FILE) matches the power grid" \
+	    || { echo "FAIL feeds: $(FEEDS_FILE) differs from the power grid, run make feeds"; exit 1; }
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/results $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.log $(FLOW_BUILD)/*.txt \

@@ -3,7 +3,8 @@
 # Sign-off configuration of the mannar_dif level
 # ============================================================================
 
-include = "signoff/mannar_dif.limits.toml"
+# The limits, and the supply feed points that make feeds writes from the grid
+include = ["signoff/mannar_dif.limits.toml", "signoff/mannar_dif.feeds.toml"]
 design  = "design.json"
 
 [files]
