@@ -576,9 +576,10 @@ north-east. The output stage and the east pins lie on the east edge above the od
 in the south row between ``u_hist0`` and the even trace pair.
 
 Lane 1 lies north of ``u_coef``, whose pins face lane 0 in the south channel, so lane 1's coefficients pass round the
-end of the macro. Every SRAM pin whose net reaches beyond the macro's far edge gets a buffer 4 um outside its pin edge
-during placement. On an output it keeps the long route off the macro's 64 fF output limit, and on an input it keeps
-the slew at the pin within the macro's characterized range.
+end of the macro. Every SRAM pin whose net reaches beyond the macro's far edge, and every SRAM input whose driver lies
+more than 200 um away, gets a buffer 4 um outside its pin edge during placement. On an output it keeps the long route
+off the macro's 64 fF output limit, and on an input it keeps the slew at the pin within the macro's characterized
+range.
 
 11.3 Power grid
 ---------------
@@ -689,7 +690,11 @@ hold, after the tree                       0.12 ns        SRAM inputs read 0.1 n
 hold, at global route                      0.20 ns        detailed routes took 0.11 ns from SRAM inputs, run 010
 transition, every net                      1.0 ns         a size-1 gate on a long route missed setup, run 010
 ECO start, setup and hold                  0.15, 0.05 ns  a routed design below these gets an ECO round
+ECO start, slew and capacitance            20% of limit   an SRAM enable at 0.544 ns in the flow signed off at
+                                                          0.606 ns against 0.595 ns, run 013
 =========================================  =============  ========================================================
 
 An ECO round repairs on the extracted routes and then routes every net again from its guides, because an incremental
-detailed route rewrote the clock tree's nets and left some of them open (run 010).
+detailed route rewrote the clock tree's nets and left some of them open (run 010). A wire-dominated slew grows with
+the square of sign-off's RC scaling, so the routed design is also held to every Liberty slew and capacitance limit
+less 20%, as ``repair_design`` counts it on the extracted routes.

@@ -4,9 +4,10 @@
 # ==============================================================================
 
 # The stage runs each step in a session of its own: ECO_STEP=extract extracts
-# ECO_INPUT, and round repairs and reroutes ECO_INPUT into 5_4_eco. Extraction
-# rewrites the wires it reads and drops the router's patches, so no session
-# extracts a database that it still has to write.
+# ECO_INPUT, electrical counts its slew and capacitance violations, and round
+# repairs and reroutes ECO_INPUT into 5_4_eco. Extraction rewrites the wires it
+# reads and drops the router's patches, so no session extracts a database that
+# it still has to write.
 source flow/setup.tcl
 set ::clock_tree_built 1
 set step    [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "stage"}]
@@ -70,6 +71,21 @@ proc unmark_congested_guides {block} {
 if {$step eq "extract"} {
     read_db $build_dir/$::env(ECO_INPUT).odb
     extract_spef $::env(ECO_INPUT)
+}
+
+# ==============================================================================
+# Electrical violations
+# ==============================================================================
+# repair_design counts the violations at the flow's margins before it repairs
+# them. The session writes nothing, so its repairs are discarded. The flow's
+# own transition limit is lifted here, so that only the Liberty limits that
+# sign-off judges are counted.
+if {$step eq "electrical"} {
+    load_stage $::env(ECO_INPUT)
+    set_max_transition 100.0 [current_design]
+    read_spef $build_dir/$::env(ECO_INPUT).spef
+    repair_design -slew_margin 20 -cap_margin 20
+    puts "ECO electrical session ended"
 }
 
 # ==============================================================================
@@ -257,6 +273,32 @@ if {$step eq "stage"} {
         }
     }
 
+    # Sign-off scales the extraction by 1.12 at the slow corner, which a
+    # wire-dominated slew takes about squared: an SRAM enable that the flow
+    # read at 0.544 ns signed off at 0.606 ns against 0.595 ns (run 013). A
+    # routed design with any slew or capacitance beyond the limit less 20%
+    # therefore gets a round, as one that misses slack does. Only the Liberty
+    # limits count, since the flow's own transition limit guards setup alone.
+    proc electrical_violations {name} {
+        global threads
+        set ::env(ECO_STEP)  electrical
+        set ::env(ECO_INPUT) $name
+        set failed [catch {exec openroad -no_init -exit -threads $threads [info script] 2>@1} output]
+        unset ::env(ECO_STEP) ::env(ECO_INPUT)
+        if {$failed || ![string match "*ECO electrical session ended*" $output]} {
+            puts $output
+            error "eco: the electrical session on $name stopped"
+        }
+        set violations 0
+        foreach kind {slew capacitance} {
+            set count 0
+            regexp "Found (\\d+) $kind violations" $output -> count
+            puts "ECO $name: $count $kind violations at the flow's margins"
+            incr violations $count
+        }
+        return $violations
+    }
+
     # flow/report.tcl times each corner alone, since a session with both
     # gives clk_fwd the slow corner's latency at the fast one. A report that
     # stops or lacks a figure stops the stage.
@@ -306,25 +348,29 @@ if {$step eq "stage"} {
     eco_session extract 5_3_route
     set before [cellular_figures 5_3_route]
 
+    set before_electrical [electrical_violations 5_3_route]
+
     set input  5_3_route
     set after  $before
+    set after_electrical $before_electrical
     set rounds 0
 
-    # A routed design that already meets both is kept as it is, because the
-    # ECO's reroute can open the clock trunk's wide wires (run 009).
-    if {[slack_met $before {0 1}]} {
+    # A routed design that already meets both is kept as it is, because every
+    # round routes the whole design again.
+    if {[slack_met $before {0 1}] && !$before_electrical} {
         file copy -force $build_dir/5_3_route.odb $build_dir/5_4_eco.odb
         file copy -force $build_dir/5_3_route.spef $build_dir/5_4_eco.spef
-        puts "ECO not needed: the routed design meets setup and hold with margin"
+        puts "ECO not needed: the routed design meets setup, hold and the electrical limits with margin"
         set rounds -1
     }
     while {$rounds >= 0 && $rounds < 3} {
         set ::env(ECO_SETUP) [expr {![slack_met $after 0]}]
         eco_session round $input
         set after [cellular_figures 5_4_eco]
+        set after_electrical [electrical_violations 5_4_eco]
         set input 5_4_eco
         incr rounds
-        if {[slack_met $after {0 1}]} break
+        if {[slack_met $after {0 1}] && !$after_electrical} break
     }
 
     set summary {}
@@ -336,7 +382,8 @@ if {$step eq "stage"} {
     set added [expr {[dict get $after cells] - [dict get $before cells]}]
     set rounds [expr {max($rounds, 0)}]
     puts "ECO cellular WNS (ns) after $rounds rounds: [join $summary {, }]; $added cells added"
-    if {![slack_met $after {0 1}]} {
-        puts "ECO timing still missed after $rounds rounds"
+    puts "ECO electrical violations at the flow's margins: $before_electrical -> $after_electrical"
+    if {![slack_met $after {0 1}] || $after_electrical} {
+        puts "ECO timing or electrical limits still missed after $rounds rounds"
     }
 }

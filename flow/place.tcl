@@ -88,17 +88,20 @@ if {$step eq "detail"} {
     estimate_parasitics -placement
 
     # --------------------------------------------------------------------------
-    # SRAM pins whose net lies beyond the far side of their macro
+    # SRAM pins on long nets
     # --------------------------------------------------------------------------
     # An SRAM's pins lie on one long edge, and logic beyond the opposite edge is
     # reached only round the macro's end. Placement sees the straight distance,
     # so lane 1's coefficient read data reached 76 fF against the macro's 64 fF
     # once routed (run 010), and the host's coefficient write data 0.82 ns of
-    # slew against 0.60 ns (run 011). Each such pin gets a buffer 4 um outside
-    # its pin edge: an output drives the long route through it, and an input is
-    # driven from it.
+    # slew against 0.60 ns (run 011). An input driven from more than 200 um away
+    # along the edge has the same risk: a trace SRAM's read enable, 450 um from
+    # its sg13g2_buf_2, passed on global routes and signed off at 0.61 ns (run
+    # 013). Each such pin gets a buffer 4 um outside its pin edge: an output
+    # drives the long route through it, and an input is driven from it.
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
+    set reach  [expr {200 * $dbu}]
     set buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
     set outputs 0
     set inputs  0
@@ -118,6 +121,9 @@ if {$step eq "detail"} {
                 if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} continue
                 lassign [$other getAvgXY] found other_x other_y
                 if {($bottom && $other_y > [$box yMax]) || (!$bottom && $other_y < [$box yMin])} {
+                    set far 1
+                }
+                if {![$iterm isOutputSignal] && abs($other_x - $pin_x) + abs($other_y - $pin_y) > $reach} {
                     set far 1
                 }
             }

@@ -25,6 +25,8 @@ Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)
 009    ee94a32                    sign-off        -0.029    -0.048     -0.006        0           0       1,042,409   ``009-first-signoff.rst``
 010    60c4b82                    sign-off        -0.109    -0.168     met           0           0       1,045,866   ``010-signoff-margins.rst``
 011    e6f6626                    sign-off        +0.503    0          +0.043        0           0       1,111,679   ``011-transition-limit.rst``
+012    caf972c                    sign-off        +0.416    0          +0.043        0           0       1,112,960   ``013-clean-rebuild.rst``
+013    e4b38f7                    sign-off        +0.416    0          +0.043        0           0       1,112,960   ``013-clean-rebuild.rst``
 =====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =========================
 
 Area is the standard-cell area with buffers for synthesis, the design area with the SRAMs for placement, and the
