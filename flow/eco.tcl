@@ -358,8 +358,12 @@ if {$step eq "stage"} {
     # A routed design that already meets both is kept as it is, because every
     # round routes the whole design again.
     if {[slack_met $before {0 1}] && !$before_electrical} {
-        file copy -force $build_dir/5_3_route.odb $build_dir/5_4_eco.odb
-        file copy -force $build_dir/5_3_route.spef $build_dir/5_4_eco.spef
+        # The copies keep their source's time in whole seconds, which make
+        # would take as older than the routed database.
+        foreach extension {odb spef} {
+            file copy -force $build_dir/5_3_route.$extension $build_dir/5_4_eco.$extension
+            file mtime $build_dir/5_4_eco.$extension [clock seconds]
+        }
         puts "ECO not needed: the routed design meets setup, hold and the electrical limits with margin"
         set rounds -1
     }
