@@ -5,53 +5,56 @@ log-video detector, trace store with max hold and averaging, and an ACLR and emi
 host port. It is one flat hardened block, `mannar_dif`, on IHP SG13G2, timed at 122.88 MHz (cellular mode) and
 100 MHz (general mode) with a scan-shift mode, and holds eight SRAMs of the PDK.
 
-![Placed floorplan of mannar_dif: SRAMs on the west, north and east edges, logic between them](doc/figures/placed.png)
+![Routed layout of mannar_dif: SRAMs on the west, north and east edges, logic between them](doc/figures/layout.png)
 
-The picture shows the placed floorplan of run 009 (commit ee94a32, die 2464.56 x 1232.28 um).
+The picture shows the routed layout of run 014 (flow of commit 663dc9b, die 2464.56 x 1232.28 um).
 
-The block is **not signed off**. The RTL is frozen at commit ee94a32. The latest full sign-off run of the routed layout
-(run 010, flow of commit 60c4b82) passed 26 of 31 checks and left five open, all listed in `signoff/pending`: the ECO's
-incremental reroute left 26 clock-tree nets open, which fails routing, LVS and parasitics; setup misses by 109 ps at
-two endpoints of the FIR's bypass select; and one SRAM output pin carries 76 fF against 64 fF.
+The block is **signed off**: `signoff run signoff/mannar_dif.toml` gave SIGNOFF PASS on run 014, with 29 checks passed
+(five had nothing to judge) in the cellular, general and shift modes at the slow, typical and fast corners, and the
+project's own checks passed on the same database. The RTL is frozen at commit ee94a32. `signoff/pending` is empty. Run
+014 ran the steps of `make signoff` (flow, `signoff run` with `--record`, own checks) from the synthesis and floorplan
+of run 013, which was `make signoff` from an empty build folder.
 
 ## Targets and results
 
-Each figure names the run that gave it; runs are recorded in [runs/](runs/README.rst). Run 010 used the frozen RTL of
-commit ee94a32 and the flow of commit 60c4b82.
+Each figure names the run that gave it; runs are recorded in [runs/](runs/README.rst). Run 014 used the frozen RTL of
+commit ee94a32 and the flow of commit 663dc9b.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput at the widest RBW | 4.0 cycles a sample | 4.000 | 010, bench `test=workload` | met |
-| Latency, west register to east register | 22 edges | 21 | 010, bench `test=workload` | met |
-| Clock-switch test, shortest core-clock phase | 4.0 ns | 4.069 ns (RTL); passes on both netlists | 010, bench and gatesim `test=switch` | met |
-| Shortest core-clock phase, static timing | 4.0 ns | 4.010 / 4.034 / 4.042 ns (slow / typ / fast) | 010, `scripts/clock/pulse.tcl` | met |
-| Insertion delay from clk_a / clk_b | 2.7 ns | 2.126 / 2.137 ns | 010, `scripts/clock/insertion.tcl` | met |
-| Insertion of the two pins within | 0.3 ns | 0.010 ns | 010 | met |
-| Skew at core sinks | 0.6 ns | 0.465 ns | 010 | met |
-| Setup, every mode and corner | 0 ns | -0.109 ns (cellular, slow, 2 endpoints) | 010, sign-off | missed |
-| Hold, every mode and corner | 0 ns | met | 010, sign-off | met |
-| Slew, capacitance, fanout | Liberty | one SRAM output at 76 fF (64) | 010, sign-off | missed |
-| Routing, LVS, parasitics | clean | 26 clock nets open after the ECO | 010, sign-off | missed |
-| DRC (kit deck, without the extra rules) | clean | 0 | 009, sign-off | met |
-| Antennas | clean | 0 | 010, sign-off | met |
-| Static IR drop | 2% per rail | 0.03% (fed over every TopMetal1 strap) | 010, sign-off | met, see below |
-| Power at the sustained sweep | | 42 mW | 010, sign-off | |
-| Outline | 2:1, 53% start | 2464.56 x 1232.28 um, 52.8% start, 56.1% final | 010 | met |
-| Cells | about 32,000 (ceiling 64,000) | 57,300 logic cells | 010 | over the plan, under the ceiling |
-| Scan chains | 7 balanced within 10%, 1 control | 1,039-1,040 flops, 181; shift simulation passes | 010 | met |
-| Four-state outputs after reset | no X | 5 port groups clean | 010, `make xcheck` | met |
-| Coverage | 90% lines and branches | 99.09% / 98.59% | 010 | met |
-| Mutants | 85% (70% control) | 93.3% / 80% | 010 | met |
+| Throughput at the widest RBW | 4.0 cycles a sample | 4.000 | 014, bench `test=workload` | met |
+| Latency, west register to east register | 22 edges | 21 | 014, bench `test=workload` | met |
+| Clock-switch test, shortest core-clock phase | 4.0 ns | 4.069 ns (RTL); passes on the synthesized and final netlists | 014, bench and gate simulation `test=switch` | met |
+| Shortest core-clock phase, static timing | 4.0 ns | 4.006 / 4.032 / 4.041 ns (slow / typ / fast) | 014, `scripts/clock/pulse.tcl` | met |
+| Insertion delay from clk_a / clk_b | 2.7 ns | 2.254 / 2.268 ns | 014, `scripts/clock/insertion.tcl` | met |
+| Insertion of the two pins within | 0.3 ns | 0.014 ns | 014 | met |
+| Skew at core sinks | 0.6 ns | 0.487 ns | 014 | met |
+| Setup, every mode and corner | 0 ns | +0.484 ns (cellular, slow) | 014, sign-off | met |
+| Hold, every mode and corner | 0 ns | +0.032 ns (general, fast, `vid_user[1]`) | 014, sign-off | met |
+| Slew, capacitance, fanout | Liberty | worst SRAM input 0.476 ns (0.595), SRAM output 55.4 fF (64) | 014, sign-off | met |
+| Routing, LVS, parasitics | clean | clean | 014, sign-off | met |
+| DRC (kit deck, without the extra rules) | clean | 0 | 014, sign-off | met, see below |
+| Antennas | clean | 0 | 014, sign-off | met |
+| Static IR drop | 2% per rail | 0.038% (262 feed points) | 014, sign-off | met, see below |
+| Power at the sustained sweep | | 42.3 mW (typical corner) | 014, sign-off | |
+| Outline | 2:1, 53% start | 2464.56 x 1232.28 um, 52.8% start, 58.4% final | 014 | met |
+| Cells | about 32,000 | 57,300 logic cells, buffers and ties aside | 014, sign-off | over the plan, within the limit |
+| Scan chains | 7 balanced within 10%, 1 control | 1,039-1,040 flops, 181; shift simulation passes | 014, `make scan-sim` | met |
+| Four-state outputs after reset | no X | 5 port groups clean | 014, `make xcheck` | met |
+| Coverage | 90% lines and branches | 99.09% / 98.60% | 014, sign-off | met |
+| Mutants | 85% (70% control) | 93.3% / 80% | 014, sign-off | met |
 
-The IR figure feeds the grid over the whole length of every TopMetal1 strap, which the sign-off command does by
-default. The chip's TopMetal2 straps will feed it at points only, so the real drop is higher; the feed points are not
-known at the block level and the figure is an estimate of the block's own share.
+The DRC ran the kit's KLayout deck (590 rules) without its extra rules (`[decks] extra_rules = false` in the sign-off
+configuration) and without metal density, which the command did not check. The SRAMs are the kit's black boxes in DRC
+and LVS. The static drop feeds each supply where the chip's TopMetal2 straps are assumed to cross the block's TopMetal1
+pins, in rows 300 um apart (section 11.3 of the specification); a coarser chip grid needs the analysis again at the top.
+Power leaves out glitches, because its activity comes from a simulation without cell delays.
 
-Also open: the carry-save reduction trees are written out in five units (`duplicates` lists them); the
-pin-to-switch segment of the insertion budget takes 0.745 ns against its 0.65 ns (the total insertion is met); and the
-Liberty views that `make handoff` writes (run 010's layout) carry no arcs on the east outputs, because
-`write_timing_model` does not time outputs against the generated clock on `clk_fwd`. Until that is mended, the east
-interface's timing is given by the mode constraints and section 2 of the integration notes.
+Still open: the logic is 57,300 cells against the plan's estimate of 32,000; the carry-save reduction trees are written
+out in five units (`duplicates` lists them); the pin-to-switch segment of the insertion budget takes 0.745 ns against
+its 0.65 ns in run 010 and was not measured again (the total insertion is met); `sdc/timing_model.sdc` repeats the clock
+periods of the mode constraints; and an ECO round routes the whole design again, which took 70 minutes with its antenna
+rounds in a trial on run 013.
 
 ## Layout of the repository
 
@@ -80,8 +83,9 @@ make ci
 ```
 
 This runs the model's self-checks and regenerates the cases, `signoff run signoff/mannar_dif.toml --only
-lock,design,bench,coverage,mutants`, synthesis, floorplan and global placement, the floorplan and scan check, and
-`signoff run --early` on the placed database. `make signoff` rebuilds the whole layout from a clean checkout, runs the
-sign-off command in full and then the project's own checks (insertion and skew, core-clock phases, scan shift
-simulation, four-state reset check). `make handoff` writes the hand-off views (GDS, LEF, Liberty by corner, netlist,
-SPEF, constraints) into `build/handoff`.
+lock,design,bench,coverage,mutants`, synthesis, floorplan and global placement, the floorplan and scan check, a check
+that the supply feed points of the sign-off configuration match the power grid, and `signoff run --early` on the placed
+database. `make signoff` rebuilds the whole layout from a clean checkout, runs the sign-off command in full and then the
+project's own checks (insertion and skew, core-clock phases, scan shift simulation, four-state reset check). `make
+handoff` writes the hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, constraints) into `build/handoff`, and
+checks each Liberty view against the layout's own timing; the six views of run 014 passed.
