@@ -76,16 +76,19 @@ simulation without cell delays.
 Own checks
 ==========
 
-The project's own checks ran on the final database, its SPEF and the final netlist of this run.
+The project's own checks ran on the final database, its SPEF and the final netlist of this run. The switch output's
+arrival is printed by the insertion script for the record; its 0.65 ns is a budget of the plan, not a limit, and the
+tree below it leaves the total within 2.7 ns.
 
-===========================================  ==============================  ========
+===========================================  ==============================  ==============
 Check                                        Result                          Limit
-===========================================  ==============================  ========
+===========================================  ==============================  ==============
 insertion from ``clk_a`` / ``clk_b``         2.254 / 2.268 ns                2.7 ns
 insertion difference                         0.014 ns                        0.3 ns
+switch output from ``clk_a`` / ``clk_b``     0.663 / 0.677 ns                0.65 ns, plan
 skew over 7,295 core sinks                   0.487 ns                        0.6 ns
 core-clock phase, slow / typ / fast          4.006 / 4.032 / 4.041 ns        4.0 ns
 scan shift, chains 0 to 7                    1,039 to 1,040 flops, and 181   pass
 control outputs after reset (4-state)        5 port groups without X or Z    pass
 hand-off Liberty views, 2 modes x 3 corners  model check passed              pass
-===========================================  ==============================  ========
+===========================================  ==============================  ==============

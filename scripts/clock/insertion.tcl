@@ -53,6 +53,14 @@ foreach source {clk_a clk_b} {
     dict set insertion $source $latest
     puts [format "INSERTION %s: latest %.3f ns at %s, earliest %.3f ns at %s, %d sinks" \
         $source $latest $latest_pin $earliest $earliest_pin [llength $late]]
+
+    # The first segment of the planned split, for the record only
+    set switch_output [clock_arrival [get_pins u_clock_switch?u_core_nand/Y] core_$source slow rise max]
+    if {$switch_output eq ""} {
+        verdict switch_output_$source 0 "the switch output is not reached from $source"
+    } else {
+        puts [format "INSERTION %s: switch output %.3f ns, budget 0.650 ns" $source $switch_output]
+    }
     verdict insertion_$source [expr {$latest <= $insertion_limit}] \
         [format "%.3f ns, limit %.3f ns" $latest $insertion_limit]
     verdict skew_$source [expr {$latest - $earliest <= $skew_limit}] \

@@ -51,10 +51,10 @@ pins, in rows 300 um apart (section 11.3 of the specification); a coarser chip g
 Power leaves out glitches, because its activity comes from a simulation without cell delays.
 
 Still open: the logic is 57,300 cells against the plan's estimate of 32,000; the carry-save reduction trees are written
-out in five units (`duplicates` lists them); the pin-to-switch segment of the insertion budget takes 0.745 ns against
-its 0.65 ns in run 010 and was not measured again (the total insertion is met); `sdc/timing_model.sdc` repeats the clock
-periods of the mode constraints; and an ECO round routes the whole design again, which took 70 minutes with its antenna
-rounds in a trial on run 013.
+out in five units (`duplicates` lists them); the pin-to-switch segment of the insertion budget takes 0.663 / 0.677 ns
+(clk_a / clk_b, run 014, `scripts/clock/insertion.tcl`) against its 0.65 ns, which the tree's share absorbs (the total
+insertion is met); `sdc/timing_model.sdc` repeats the clock periods of the mode constraints; and an ECO round routes the
+whole design again, which took 70 minutes with its antenna rounds in a trial on run 013.
 
 ## Layout of the repository
 
