@@ -73,6 +73,10 @@ command's notes list as not run, and the inside of the SRAMs, which are the kit'
 the feed points of section 11.3 of the specification. Power leaves out glitches, because the activity comes from a
 simulation without cell delays.
 
+The sign-off command reads antennas from the database. As a further probe, a temporary copy of the kit's KLayout antenna
+deck ran on the run's GDS (16 minutes), with diodes given no credit where only a higher metal joins them to the gate. It
+reported no marker in any of its rules. The copy is not part of the repository.
+
 Own checks
 ==========
 
