@@ -128,16 +128,17 @@ sample clock pin as its source, gives the same latency.
 ------------------
 
 ``clk_fwd`` and every ``vid_*`` output count from the same edge of the sample clock, so a ``vid_*`` output changes
-after ``clk_fwd`` by the difference of their two arcs. The table below gives these figures for the cellular views of
-run 010, with 20 fF on each pin. The general views differ by 10 ps at most in the first two columns and not at all in
-the last.
+after ``clk_fwd`` by the difference of their two arcs. The table below gives these figures for the cellular mode of
+run 014, the signed-off layout, from flat timing of its database and SPEF with 20 fF on each pin. The check of
+section 5.5 found the views within 0.6 ps of that timing on the pins it compares. The general mode differs by 13 ps at
+most in the first two columns and by 1 ps in the last.
 
 ========  ================  ==============  ================================
 Corner    ``clk_fwd`` (ns)  ``vid_*`` (ns)  ``vid_*`` after ``clk_fwd`` (ns)
 ========  ================  ==============  ================================
-slow      2.010             3.775 to 4.269  1.764 to 2.259
-typical   1.307             2.412 to 2.722  1.104 to 1.415
-fast      0.908             1.647 to 1.863  0.740 to 0.955
+slow      2.202             3.715 to 4.469  1.513 to 2.267
+typical   1.456             2.404 to 2.872  0.948 to 1.416
+fast      1.034             1.673 to 1.983  0.639 to 0.950
 ========  ================  ==============  ================================
 
 The largest difference stays below the 4.438 ns (cellular) and 5.500 ns (general) that the budgets of section 2
@@ -151,9 +152,9 @@ The views leave out the items below, which the chip's timing must cover otherwis
 ========================  ==============================================================================================
 Item                      Treatment in the views
 ========================  ==============================================================================================
-Early delays              Each arc holds the late arrival of its corner. The early arrival is up to 87 ps sooner at the
-                          slow corner and 31 ps at the fast one. Nearly all of it lies in the clock path that
-                          ``clk_fwd`` and ``vid_*`` share, so their difference changes by less than 1 ps.
+Early delays              Each arc holds the late arrival of its corner. The early arrival was up to 87 ps sooner at
+                          the slow corner and 31 ps at the fast one in run 010. Nearly all of it lies in the clock
+                          path that ``clk_fwd`` and ``vid_*`` share, so their difference changes by less than 1 ps.
 On-chip variation         The block's own derates of 5% are left out. The chip's derate applies to each arc as a whole.
 Input transition          The arcs assume an ideal edge at the clock and data pins and depend on the load only.
 Test ports                ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have no arcs. They are
@@ -175,4 +176,4 @@ Supply pins               ``VDD`` and ``VSS`` appear as input pins without arcs.
 passes when each ``vid_*``, ``if_*`` and ``clk_fwd`` pin and each AXI4-Lite handshake pin has its arcs from section 5.2,
 no delay table holds a negative value, and the view agrees with flat timing of the routed database and its SPEF within
 20 ps. The delays compared are ``clk_fwd``, ``vid_data[0]`` and ``vid_valid`` (rise and fall, 20 fF) and the setup and
-hold of ``if_tdata[0]`` and ``if_tvalid``. For run 010 the largest difference over the six views is 0.6 ps.
+hold of ``if_tdata[0]`` and ``if_tvalid``. For run 014 the largest difference over the six views is 0.6 ps.
