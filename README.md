@@ -11,9 +11,10 @@ The picture shows the routed layout of run 014 (flow of commit 663dc9b, die 2464
 
 The block is **signed off**: `signoff run signoff/mannar_dif.toml` gave SIGNOFF PASS on run 014, with 29 checks passed
 (five had nothing to judge) in the cellular, general and shift modes at the slow, typical and fast corners, and the
-project's own checks passed on the same database. The RTL is frozen at commit ee94a32. `signoff/pending` is empty. Run
-014 ran the steps of `make signoff` (flow, `signoff run` with `--record`, own checks) from the synthesis and floorplan
-of run 013, which was `make signoff` from an empty build folder.
+project's own checks passed on the same database. The RTL is frozen at commit ee94a32. `signoff/pending` is empty. `make
+signoff` in a fresh clone of commit 10cbdb1 (run 015) then rebuilt the layout from an empty build folder and gave
+SIGNOFF PASS again, with the same figures (its record check matched all 18 of run 014's) and every own check passed.
+That clone lay outside the project's folder, so its lock check had nothing to compare; run 014's lock check passed.
 
 ## Targets and results
 
