@@ -116,3 +116,9 @@ max = 22
 [[goal]]
 figure = "bench_core_pulse_min_ns"
 min = 4.0
+
+# Outline frozen with the RTL: 2464.56 x 1232.28 um, twice as wide as tall,
+# from 53% starting utilization of the standard cells after scan and the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 3037100
