@@ -4,7 +4,7 @@
 # ==============================================================================
 
 # The mode file sets these before it sources this file:
-#   mode               cellular, general, shift or flow
+#   mode               cellular, general, shift, flow or timing_model
 #   core_source        the port clock that reaches clk_core
 #   setup_uncertainty  in ns
 
@@ -42,6 +42,12 @@ create_clock -name clk_a    -period  8.138 [mannar_dif_ports clk_a]
 create_clock -name clk_b    -period 10.000 [mannar_dif_ports clk_b]
 create_clock -name clk_ctrl -period 16.276 [mannar_dif_ports clk_ctrl]
 create_clock -name scan_clk -period 40.000 [mannar_dif_ports scan_clk]
+
+# The Liberty views take only the port clocks, because write_timing_model makes
+# arcs against clocks on input ports alone.
+if {$mode eq "timing_model"} {
+    return
+}
 
 # ------------------------------------------------------------------------------
 # Core and forwarded clocks
