@@ -1,6 +1,6 @@
 # ==============================================================================
 # checks.mk
-# Scan shift and reset X checks on the netlist
+# Netlist checks and the abstract LEF check
 # ==============================================================================
 
 CHECKS_BUILD   ?= build/checks
@@ -17,7 +17,7 @@ CHECKS_FAULT_FLOP  ?= 500
 CHECKS_FAULT_PORT  ?= s_axil_rdata[0]
 CHECKS_FAULT_GROUP ?= s_axil_read
 
-.PHONY: checks-netlist scan-sim xcheck xcheck-rtl scan-sim-fault xcheck-fault
+.PHONY: checks-netlist scan-sim xcheck xcheck-rtl scan-sim-fault xcheck-fault lef-check lef-check-cases
 
 # ------------------------------------------------------------------------------
 # Netlist of the placed database
@@ -83,3 +83,36 @@ xcheck-fault: checks-netlist
 	    --build $(CHECKS_FAULT)/xcheck > $(CHECKS_FAULT)/xcheck.txt; \
 	status=$$?; cat $(CHECKS_FAULT)/xcheck.txt; \
 	test $$status -ne 0 && grep -q "^FAIL $(CHECKS_FAULT_GROUP):" $(CHECKS_FAULT)/xcheck.txt
+
+# ------------------------------------------------------------------------------
+# Abstract LEF against the final database
+# ------------------------------------------------------------------------------
+LEF_CHECK_LEF   ?= build/handoff/mannar_dif.lef
+LEF_CHECK_DB    ?= $(FLOW_RESULTS)/6_final.odb
+LEF_CHECK_BUILD ?= $(CHECKS_BUILD)/lef_check
+
+# Case, the item it must fail and a word of that FAIL line
+LEF_CHECK_CASES  = pin_moved:pin_shapes:clk_a pin_renamed:pin_set:clk_bb obs_gap:obs_cover_Metal3:open
+
+lef-check:
+	LEF_FILE=$(LEF_CHECK_LEF) HANDOFF_DB=$(LEF_CHECK_DB) openroad -no_init -exit -threads 2 scripts/handoff/check_lef.tcl
+
+# Each case spoils a copy of the LEF and passes only when the check fails on
+# the case's own item.
+lef-check-cases:
+	@mkdir -p $(LEF_CHECK_BUILD)
+	@for case in $(LEF_CHECK_CASES); do \
+	    name=$${case%%:*}; rest=$${case#*:}; item=$${rest%%:*}; word=$${rest#*:}; \
+	    log=$(LEF_CHECK_BUILD)/$$name.log; \
+	    awk -f tests/cases/lef_check/$$name.awk $(LEF_CHECK_LEF) > $(LEF_CHECK_BUILD)/$$name.lef \
+	        || { echo "FAIL lef-check-cases: $$name does not apply to $(LEF_CHECK_LEF)"; exit 1; }; \
+	    LEF_FILE=$(LEF_CHECK_BUILD)/$$name.lef HANDOFF_DB=$(LEF_CHECK_DB) \
+	        openroad -no_init -exit -threads 2 scripts/handoff/check_lef.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep "^FAIL" $$log; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL $$item:.*$$word" $$log; then \
+	        echo "PASS lef-check-cases: $$name fails on $$item"; \
+	    else \
+	        echo "FAIL lef-check-cases: $$name does not fail on $$item, see $$log"; exit 1; \
+	    fi; \
+	done
