@@ -66,7 +66,8 @@ everything else               pass                        pass
 ============================  ==========================  ==========================
 
 The worst setup path runs inside ``channel_power`` in the cellular mode at the slow corner. The worst hold is the east
-output ``vid_user[1]`` in the general mode at the fast corner, against the output budget of -0.5 ns.
+output ``vid_user[1]`` in the general mode at the fast corner, against the output budget of -0.5 ns. Both are shown
+under Worst paths below.
 
 What the run did not check: the kit's extra DRC rules (``[decks] extra_rules = false``) and metal density, which the
 command's notes list as not run, and the inside of the SRAMs, which are the kit's black boxes. The static drop rests on
@@ -76,6 +77,75 @@ simulation without cell delays.
 The sign-off command reads antennas from the database. As a further probe, a temporary copy of the kit's KLayout antenna
 deck ran on the run's GDS (16 minutes), with diodes given no credit where only a higher metal joins them to the gate. It
 reported no marker in any of its rules. The copy is not part of the repository.
+
+Worst paths
+===========
+
+The paths below come from the sign-off's reports of this run (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` in its
+output folder), summarized by ``scripts/timing/path_summary.py``. Each mode is shown at its worst corner, slow for
+setup and fast for hold. Register names drop the synthesis suffix (``$_DFFE_PN0P_`` and the like). The clock columns
+give the propagated clock at the launching and the capturing pin.
+
+========  ========  ==========  =====================================  ====================================  ==============================
+Mode      Check     Slack (ns)  Start                                  End                                   Clock at launch / capture (ns)
+========  ========  ==========  =====================================  ====================================  ==============================
+cellular  setup     +0.484      ``u_cpower.held_last``                 ``u_cpower.drain_count[2]``           2.027 / 9.903
+cellular  setup     +0.504      ``u_cpower.held_last``                 ``u_cpower.drain_count[1]``           2.027 / 9.903
+cellular  setup     +0.527      ``u_trace.point_bank``                 ``u_trace.write_high[8]``             2.123 / 9.824
+general   recovery  +0.870      ``u_clock_switch.u_reset_a.u_sync.q``  ``u_clock_switch.u_enable_a.stage1``  0.134 / 4.277
+shift     setup     +2.060      ``u_clock_switch.u_enable_a.q``        ``u_clock_switch.u_gate_a`` GATE      4.298 / 8.259
+cellular  hold      +0.113      ``u_fir.coef_write_data[11]``          ``u_fir.u_coef`` SRAM data input      0.795 / 0.835
+cellular  hold      +0.116      ``u_fir.history_write_data[31]``       ``u_fir.u_hist0`` SRAM data input     0.794 / 0.820
+general   hold      +0.032      ``u_output.vid_user[1]``               port ``vid_user[1]``                  0.815 / 1.073
+general   hold      +0.113      ``u_fir.coef_write_data[11]``          ``u_fir.u_coef`` SRAM data input      0.801 / 0.842
+shift     hold      +0.071      port ``scan_in[7]``                    ``u_bridge.ctl_rdata[16]`` SCD        port / 1.125
+shift     hold      +0.100      port ``if_tdata[5]``                   ``u_input.beat_data[5]``              port / 1.423
+========  ========  ==========  =====================================  ====================================  ==============================
+
+The largest stages of the worst setup path are ``sg13g2_a21oi_1`` (0.754 ns), ``sg13g2_nor2_2`` (0.643 ns) and the
+launching flop's clock-to-output (0.485 ns). It is the drain counter's next-state logic of ``channel_power``, and the
+next worst path, the trace store's bank select into its write register, has a 0.480 ns inverter and a 0.445 ns buffer
+on the fanout of ``point_bank``. In the general mode the worst setup check is the recovery of the clock switch's
+enable flop after the switch's reset synchronizer, because the functional paths have 1.862 ns more period there. In the
+shift mode it is the enable into the clock gate of ``clk_a``, which shift does not use.
+
+Trace read-modify-write
+-----------------------
+
+A trace update reads its pair of 512x32 SRAMs, registers the read data, computes the max hold or average into the
+write registers and writes the pair. ``scripts/timing/trace_paths.tcl`` reported the worst path of each step on this
+run's database, with the sign-off's slow extraction and the cellular constraints. The worst path into the write registers
+starts at the bank select ``point_bank`` (+0.527 ns, as in the sign-off's report above), and the worst from the read
+data registers has +1.419 ns.
+
+==========================  ========  ============================================  ===========================================
+Step                        Slack     Path                                          Largest stages
+==========================  ========  ============================================  ===========================================
+read, SRAM to register      +0.709    ``u_trace_o0`` A_DOUT[3] to ``data_low[3]``   SRAM clock to output 6.811 ns
+modify, register to write   +1.419    ``data_low[42]`` to ``write_low[11]``         o21ai_1 0.553, o21ai_1 0.486, a21o_1 0.392
+write, register to SRAM     +6.252    ``write_low[4]`` to ``u_trace_e0`` A_DIN[4]   two hold delay cells, 0.824 and 0.779 ns
+==========================  ========  ============================================  ===========================================
+
+The read step is the one that binds. Its SRAM clock arrives at 2.009 ns against 9.893 ns at the capturing register, so
+the register clock's later arrival adds about 0.02 ns to the period that the SRAM's access time uses.
+
+East hold at ``vid_user[1]``
+----------------------------
+
+In the general mode the east neighbor needs each ``vid_*`` output to hold for 0.5 ns after ``clk_fwd`` at the pins.
+``clk_fwd`` leaves the tree at the same leaf level as the output registers and passes its own buffer and the output
+buffer, so it reaches its pin 0.258 ns after the register's clock (0.815 against 1.073 ns). With 0.050 ns of hold
+uncertainty less 0.104 ns of reconvergence credit, the data must arrive 0.704 ns after the register's clock. It arrives
+0.736 ns after it: 0.159 ns of clock to output, 0.498 ns in two ``sg13g2_dlygate4sd3_1`` and 0.077 ns in the output
+buffer. That leaves the 32 ps.
+
+The flow places three delay cells ahead of each east output buffer (``flow/repair.tcl``), but ``vid_user[1]`` has only
+two: ``east_hold_78`` is in the database after repair (``4_2_repair.odb``) and gone after global routing
+(``5_1_grt.odb``), whose setup repair may remove buffers (``unbuffer``) in a session with both corners, where ``clk_fwd``
+carries the slow corner's latency. The other 26 east outputs keep all three. The third cell would add about 0.25 ns of
+hold at the fast corner and cost about 0.6 ns of setup at the slow one, where the east outputs have 1.704 ns (cellular)
+and 2.716 ns (general) of setup slack; no register-to-register path shares these cells. Marking the ``east_hold_*``
+cells ``dont_touch`` before the later repairs would keep them. The signed-off layout is not changed for it.
 
 Own checks
 ==========
