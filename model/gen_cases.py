@@ -451,7 +451,9 @@ def case_switch():
     tone = Tone(0x0500_0000)
     sweeps = []
     clocks = []
-    for number in range(20):
+
+    # Every switch is followed by a sweep, so 20 switches need 21 sweeps
+    for number in range(21):
         rbw = 0x004
         gap = 3
         if number == 6:

@@ -736,6 +736,8 @@ module mannar_dif_tb;
   realtime last_fwd_edge   = -1.0;
   real     min_high_ns     = 1.0e9;
   real     min_low_ns      = 1.0e9;
+  real     window_high_ns  = 1.0e9;
+  real     window_low_ns   = 1.0e9;
   longint  phase_count     = 0;
 
   always @(clk_fwd) begin
@@ -745,8 +747,10 @@ module mannar_dif_tb;
       phase_count++;
       if (clk_fwd === 1'b0) begin
         if (width < min_high_ns) min_high_ns = width;
+        if (width < window_high_ns) window_high_ns = width;
       end else begin
         if (width < min_low_ns) min_low_ns = width;
+        if (width < window_low_ns) window_low_ns = width;
       end
       if (width < PULSE_LIMIT_NS)
         report_error($sformatf("clk_fwd %s phase of %0.3f ns", clk_fwd ? "low" : "high", width));
@@ -760,6 +764,11 @@ module mannar_dif_tb;
   function automatic void phase_start();
     last_fwd_edge = -1.0;
     phase_on      = 1'b1;
+  endfunction
+
+  function automatic void phase_window_start();
+    window_high_ns = 1.0e9;
+    window_low_ns  = 1.0e9;
   endfunction
 
   function automatic void phase_hold(bit use_b);
@@ -922,6 +931,8 @@ module mannar_dif_tb;
   // Sweep checks
   // ==========================================================================
 
+  int trace_wrong = -1;
+
   task automatic compare_trace(int sweep, int first_point, int last_point);
     logic [31:0] low;
     logic [31:0] high;
@@ -936,6 +947,7 @@ module mannar_dif_tb;
                                trace_word(sweep, 2 * p + 1), trace_word(sweep, 2 * p)));
       end
     end
+    trace_wrong = wrong;
     note($sformatf("sweep %0d: points %0d to %0d compared, %0d wrong", sweep, first_point, last_point, wrong));
   endtask
 
@@ -1072,10 +1084,15 @@ module mannar_dif_tb;
     if ((data & MASK_IRQ) !== 0) report_error($sformatf("IRQ_STATUS 0x%02h after reset", data & MASK_IRQ));
   endtask
 
+  longint select_cycles = 0;
+
   task automatic select_clock(bit use_b);
+    longint begin_cycle;
     phase_fixed = 1'b0;
+    begin_cycle = core_cycle;
     write_register(ADDR_CLK_SEL, {31'h0, use_b});
     poll_register(ADDR_CLK_STATUS, {31'h0, use_b}, MASK_CLK_STATUS, 40, "clock switch");
+    select_cycles = core_cycle - begin_cycle;
     west_on_b = use_b;
     repeat (4) @(posedge clk_fwd);
     phase_hold(use_b);
@@ -1120,17 +1137,42 @@ module mannar_dif_tb;
   int    switch_check_sweep = -1;
 
   bit     switch_clock;
+  bit     switch_from;
+  bit     switch_open = 1'b0;
   int     switches    = 0;
   longint start_cycle = 0;
 
+  function automatic string source_name(bit use_b);
+    return use_b ? "clk_b" : "clk_a";
+  endfunction
+
+  // The phase window of a switch runs from its CLK_SEL write to the end of
+  // the checks of the sweep after it
   task automatic hook_before(int sweep);
     if (test_name == "switch" && sweep > 0) begin
       if (case_has_clocks) switch_clock = clock_data[sweep][0];
       else switch_clock = ~switch_clock;
       if (switch_clock != west_on_b) begin
+        switch_from = west_on_b;
+        phase_window_start();
         select_clock(switch_clock);
         switches++;
+        switch_open = 1'b1;
       end
+    end
+    trace_wrong = -1;
+  endtask
+
+  task automatic hook_after(int sweep);
+    if (test_name == "switch" && switch_open) begin
+      switch_open = 1'b0;
+      if (trace_wrong < 0)
+        report_error($sformatf("switch %0d: the trace of sweep %0d was not compared", switches, sweep));
+      if (window_high_ns > 1.0e8 || window_low_ns > 1.0e8)
+        report_error($sformatf("switch %0d: no clk_fwd phase of both levels measured", switches));
+      $display("SWITCH %0d from=%s to=%s sweep=%0d cycles=%0d high_ns=%0.3f low_ns=%0.3f compare=%s", switches,
+               source_name(switch_from), source_name(west_on_b), sweep, select_cycles, window_high_ns,
+               window_low_ns, (trace_wrong == 0) ? "pass" : "fail");
     end
   endtask
 
@@ -1261,6 +1303,7 @@ module mannar_dif_tb;
       for (int k = 0; k < sweep_total; k++) begin
         hook_before(k);
         run_single_sweep(k, k == sweep_total - 1 && test_name != "switch" && test_name != "events");
+        hook_after(k);
       end
     end
     ctrl_wait(20);
@@ -1338,22 +1381,21 @@ module mannar_dif_tb;
     return best;
   endfunction
 
+  // The closing compare of every trace point lies outside the cycle count,
+  // because it alone takes about 60,000 core cycles.
   task automatic switch_after_case();
-    real pulse;
+    real    pulse;
+    longint cycles;
 
-    while (switches < 20) begin
-      select_clock(~west_on_b);
-      switches++;
-    end
-    check_register(ADDR_ID, ID_VALUE, MASK_ALL, "ID after the last switch");
-
-    pulse = (min_high_ns < min_low_ns) ? min_high_ns : min_low_ns;
+    cycles = core_cycle - start_cycle;
+    pulse  = (min_high_ns < min_low_ns) ? min_high_ns : min_low_ns;
     note($sformatf("%0d switches in %0d core cycles, %0d clk_fwd phases measured, shortest high %0.3f ns, low %0.3f ns",
-                   switches, core_cycle - start_cycle, phase_count, min_high_ns, min_low_ns));
+                   switches, cycles, phase_count, min_high_ns, min_low_ns));
+    $display("SWITCH total switches=%0d cycles=%0d high_ns=%0.3f low_ns=%0.3f", switches, cycles, min_high_ns,
+             min_low_ns);
     $display("FIGURE core_pulse_min_ns %0.3f", pulse);
     if (switches != 20) report_error($sformatf("%0d switches, expected 20", switches));
-    if (core_cycle - start_cycle >= 50000)
-      report_error($sformatf("switch test took %0d core cycles, limit 50000", core_cycle - start_cycle));
+    if (cycles >= 50000) report_error($sformatf("switch test took %0d core cycles, limit 50000", cycles));
     if (pulse < PULSE_LIMIT_NS) report_error($sformatf("shortest clk_fwd phase %0.3f ns", pulse));
     compare_trace(sweep_total - 1, 0, POINTS - 1);
   endtask
