@@ -1,6 +1,6 @@
 # ==============================================================================
 # checks.mk
-# Netlist checks and the abstract LEF check
+# Netlist checks, abstract LEF check and unit size
 # ==============================================================================
 
 CHECKS_BUILD   ?= build/checks
@@ -17,7 +17,7 @@ CHECKS_FAULT_FLOP  ?= 500
 CHECKS_FAULT_PORT  ?= s_axil_rdata[0]
 CHECKS_FAULT_GROUP ?= s_axil_read
 
-.PHONY: checks-netlist scan-sim xcheck xcheck-rtl scan-sim-fault xcheck-fault lef-check lef-check-cases
+.PHONY: checks-netlist scan-sim xcheck xcheck-rtl scan-sim-fault xcheck-fault unit-size lef-check lef-check-cases
 
 # ------------------------------------------------------------------------------
 # Netlist of the placed database
@@ -52,6 +52,17 @@ xcheck: checks-netlist
 
 xcheck-rtl:
 	python3 scripts/xcheck/xcheck.py --rtl --design $(CHECKS_DESIGN) --build $(CHECKS_BUILD)/xcheck_rtl
+
+# ------------------------------------------------------------------------------
+# Planned size by unit
+# ------------------------------------------------------------------------------
+# Unit syntheses of the RTL, summed against the flat synthesis of the sign-off
+SIZE_BUILD     ?= build/size
+SIZE_REFERENCE ?= build/signoff/mannar_dif/report.json
+
+unit-size:
+	python3 scripts/size/unit_size.py --design $(CHECKS_DESIGN) --reference $(SIZE_REFERENCE) \
+	    --build $(SIZE_BUILD)
 
 # ------------------------------------------------------------------------------
 # Seen to fail
@@ -116,3 +127,58 @@ lef-check-cases:
 	        echo "FAIL lef-check-cases: $$name does not fail on $$item, see $$log"; exit 1; \
 	    fi; \
 	done
+
+# ------------------------------------------------------------------------------
+# Clock-switch test document
+# ------------------------------------------------------------------------------
+# The bench and gatesim logs may come from different sign-off folders. The run
+# label has no default, so that a document never names the wrong run.
+SWITCH_SIGNOFF ?= build/signoff/mannar_dif
+SWITCH_GATESIM ?= $(SWITCH_SIGNOFF)
+SWITCH_PULSE   ?= build/own014_pulse.log
+SWITCH_DOC     ?= doc/switch_test.rst
+SWITCH_CASES   := tests/cases/switch_report
+
+.PHONY: switch-report switch-report-fault
+
+switch-report:
+	$(if $(SWITCH_RUN),,$(error SWITCH_RUN is not set, for example make switch-report SWITCH_RUN=016))
+	python3 scripts/switch/switch_report.py --run $(SWITCH_RUN) --bench $(SWITCH_SIGNOFF) \
+	    --gatesim $(SWITCH_GATESIM) --pulse $(SWITCH_PULSE) --out $(SWITCH_DOC)
+
+# Passes only when each bad bench log is refused with its own message
+switch-report-fault:
+	@mkdir -p $(CHECKS_FAULT)
+	@for fault in missing_line unparsed count; do \
+	    case $$fault in \
+	        missing_line) expected="no SWITCH line for switch 7$$" ;; \
+	        unparsed)     expected="unparsed line: SWITCH 7 " ;; \
+	        count)        expected="18 switches, expected 20" ;; \
+	    esac; \
+	    python3 scripts/switch/switch_report.py --run $$fault --signoff $(SWITCH_CASES)/$$fault \
+	        --pulse $(SWITCH_PULSE) --out $(CHECKS_FAULT)/switch_test.rst > $(CHECKS_FAULT)/switch_$$fault.txt 2>&1; \
+	    status=$$?; cat $(CHECKS_FAULT)/switch_$$fault.txt; \
+	    if [ $$status -eq 0 ] || ! grep -q "$$expected" $(CHECKS_FAULT)/switch_$$fault.txt; then \
+	        echo "FAIL switch-report-fault: $$fault was not refused as expected"; exit 1; \
+	    fi; \
+	done
+
+# ------------------------------------------------------------------------------
+# Layout picture of the final database
+# ------------------------------------------------------------------------------
+# The database is not a prerequisite, so that the picture never starts the
+# flow. Qt needs its offscreen platform for the text.
+.PHONY: picture
+
+PICTURE_DB      ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE_BUILD   ?= build/picture
+PICTURE_PNG     ?= doc/figures/layout.png
+PICTURE_DENSITY ?= doc/figures/layout_density.png
+
+picture:
+	@test -f "$(PICTURE_DB)" || { echo "FAIL picture: missing database $(PICTURE_DB)"; exit 1; }
+	openroad -no_init -no_splash -python -exit -threads 2 scripts/picture/layout_summary.py \
+	    $(PICTURE_DB) $(PICTURE_BUILD)/layout.json
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/picture/layout_png.py \
+	    -rd summary_path=$(PICTURE_BUILD)/layout.json -rd png_path=$(PICTURE_PNG) \
+	    -rd density_path=$(PICTURE_DENSITY)
