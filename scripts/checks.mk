@@ -182,3 +182,48 @@ picture:
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/picture/layout_png.py \
 	    -rd summary_path=$(PICTURE_BUILD)/layout.json -rd png_path=$(PICTURE_PNG) \
 	    -rd density_path=$(PICTURE_DENSITY)
+
+# ------------------------------------------------------------------------------
+# East window of the timing views
+# ------------------------------------------------------------------------------
+# The table goes into the integration notes by an include directive.
+EAST_WINDOW_VIEWS  ?= build/handoff
+EAST_WINDOW_LOAD   ?= 0.020
+EAST_WINDOW_LIMITS ?= signoff/mannar_dif.limits.toml
+EAST_WINDOW_DOC    ?= doc/east_window.rst.inc
+EAST_WINDOW_BUILD  ?= $(CHECKS_BUILD)/east_window
+EAST_WINDOW_CASES  := tests/cases/east_window
+
+.PHONY: east-window east-window-fault
+
+east-window:
+	python3 scripts/handoff/east_window.py --views $(EAST_WINDOW_VIEWS) --load $(EAST_WINDOW_LOAD) \
+	    --limits $(EAST_WINDOW_LIMITS) --out $(EAST_WINDOW_DOC)
+
+# Each case spoils one view in a copy of the views and passes only when the
+# check fails with the case's own message.
+east-window-fault:
+	@for fault in no_clk_fwd_arc late_vid unparsed; do \
+	    case $$fault in \
+	        no_clk_fwd_arc) view=cellular_slow; expected="clk_fwd has no combinational arc from clk_a" ;; \
+	        late_vid)       view=cellular_slow; expected="FAIL cellular slow: vid_user[1] rise settles" ;; \
+	        unparsed)       view=general_typ;   expected="'edge' after the value of timing_type" ;; \
+	    esac; \
+	    views=$(EAST_WINDOW_BUILD)/$$fault; log=$$views/east_window.log; \
+	    rm -rf $$views; mkdir -p $$views; \
+	    cp $(EAST_WINDOW_VIEWS)/mannar_dif_*_*.lib $$views/ || exit 1; \
+	    sed -f $(EAST_WINDOW_CASES)/$$fault.sed $(EAST_WINDOW_VIEWS)/mannar_dif_$$view.lib \
+	        > $$views/mannar_dif_$$view.lib; \
+	    if cmp -s $(EAST_WINDOW_VIEWS)/mannar_dif_$$view.lib $$views/mannar_dif_$$view.lib; then \
+	        echo "FAIL east-window-fault: $$fault does not apply to mannar_dif_$$view.lib"; exit 1; \
+	    fi; \
+	    python3 scripts/handoff/east_window.py --views $$views --load $(EAST_WINDOW_LOAD) \
+	        --limits $(EAST_WINDOW_LIMITS) --out $$views/east_window.rst.inc > $$log 2>&1; \
+	    status=$$?; \
+	    grep "^FAIL" $$log; \
+	    if [ $$status -ne 0 ] && grep -qF "$$expected" $$log; then \
+	        echo "PASS east-window-fault: $$fault refused"; \
+	    else \
+	        echo "FAIL east-window-fault: $$fault was not refused as expected, see $$log"; exit 1; \
+	    fi; \
+	done
