@@ -6,7 +6,7 @@ mannar_dif,cell_area_um2,1.11438e+06
 mannar_dif,core_area_um2,2.95297e+06
 mannar_dif,die_area_um2,3.03703e+06
 mannar_dif,excepted_endpoints,428
-mannar_dif,exceptions,19
+mannar_dif,exceptions,14
 mannar_dif,hold_slack_ns,0.032221
 mannar_dif,max_delays_ns,8
 mannar_dif,period_ns,8.138
