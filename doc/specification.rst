@@ -41,6 +41,56 @@ Unit                          Domain      Function
 The sizing parameter ``LANES`` is the number of complex MAC lanes. Its value is 2. The number of taps is
 ``LANES`` x C, where C is the number of core cycles a sample (``CPS``), so 8 to 256 taps at C = 4 to 128.
 
+1.1 Planned size
+----------------
+
+The size of the frozen design is given by unit in the table below. The unit figures come from a synthesis of the
+frozen RTL in which each unit is kept as a module of its own (``scripts/size/unit_size.py``, target ``unit-size``),
+with the flow's settings at the slow corner, and the flat figures from the sign-off of run 014. Logic cells include the
+flops and leave out buffers and tie cells, and the area is that of the counted cells. A row holds the unit's own logic,
+without the instances listed in rows of their own.
+
+=====================================================  ===========  ======  ==========
+Unit                                                   Logic cells  Flops   Area (um2)
+=====================================================  ===========  ======  ==========
+``clock_switch``                                       31           8       630
+``axil_slave``                                         413          104     7,914
+``host_bridge``                                        888          177     14,686
+``core_regs``                                          1,092        251     19,519
+``sweep_sequencer``                                    49           9       791
+``input_stage``                                        203          51      4,086
+``rbw_fir``                                            2,127        276     31,254
+``mac_lane``, two lanes                                11,956       592     130,903
+``mag_squared``                                        7,233        316     79,497
+``log_convert``, 48-bit video instance                 3,683        346     46,710
+``video_filter``                                       4,681        384     57,443
+``settling_monitor``                                   680          34      7,627
+``trace_detect``                                       7,010        651     88,327
+``log_convert``, 64-bit instance in ``trace_detect``   3,097        142     33,496
+``trace_store``                                        3,825        387     49,452
+``channel_power``                                      13,819       3,743   273,231
+``output_stage``                                       61           27      1,854
+glue in ``mannar_dif``                                 23           10      597
+sum of the units                                       60,871       7,508   848,016
+flat synthesis, run 014                                57,300       7,488
+SRAM 1P 256x32, 1 in ``rbw_fir``                                            49,488
+SRAM 2P 256x32, 2 in ``rbw_fir``                                            192,533
+SRAM 1P 512x32, 4 in ``trace_store``                                        318,880
+SRAM 1P 64x64, 1 in ``channel_power``                                       50,489
+cells and SRAMs                                                             1,459,407
+=====================================================  ===========  ======  ==========
+
+The planned size of the block is that of the flat synthesis, 57,300 logic cells with 7,488 flops, and the eight SRAMs.
+The SRAM areas are the macro outlines of the PDK's LEF views (section 9). The sum of the units is 6.2% above the flat
+synthesis in logic cells, because ABC maps each unit as a network of its own. The same netlist mapped as one network
+gives 57,636 logic cells. Flat optimization also removes 20 flops across unit boundaries (16 in ``settling_monitor`` and
+4 in lane 1).
+
+The first plan estimated about 32,000 logic cells. ``LANES`` = 2 gives the eight taps at C = 4, and the two MAC lanes
+with ``rbw_fir`` take 14,083 cells, nearly a quarter of the logic. ``channel_power`` is as large again, mainly because
+its 64 x 16 result file of two banks is held in 2,048 flops with a read multiplexer. The arithmetic of the video path
+(``mag_squared``, both ``log_convert`` instances and ``video_filter``) and ``trace_detect`` take most of the remainder.
+
 2. Clocks and modes
 ===================
 
@@ -547,7 +597,7 @@ Quantity                            Value
 logic cells after synthesis         57,300
 standard cells after scan           58,837 (947,498 um2)
 SRAM area                           611,390 um2
-core                                2441.52 x 1209.60 um
+core                                2441.28 x 1209.60 um
 die                                 2464.56 x 1232.28 um
 starting utilization                53%
 ==================================  ==========================
