@@ -188,23 +188,59 @@ flow-clean:
 	       $(FLOW_BUILD)/*.rpt $(FLOW_BUILD)/*.spef
 
 # ------------------------------------------------------------------------------
-# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and constraints
+# Hand-off views: GDS, LEF, netlist, and SPEF, Liberty and SDC by corner and mode
 # ------------------------------------------------------------------------------
-.PHONY: handoff
+# The mode constraints in sdc/ stay the design's source. The hand-off gets one
+# stand-alone SDC per mode and one SPEF per RC corner, read back against the
+# sign-off report of the same database.
+HANDOFF_OUT     ?= build/handoff
+HANDOFF_SIGNOFF ?= build/signoff/mannar_dif/report.json
+HANDOFF_ENV      = HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_OUT)
+
+.PHONY: handoff handoff-sdc-fault
 
 handoff: $(FLOW_RESULTS)/6_final.gds
-	rm -f build/handoff/mannar_dif*.lib
-	$(call flow_stage,7_handoff,HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	    openroad -no_init -exit -threads 4 flow/handoff.tcl)
+	mkdir -p $(HANDOFF_OUT)
+	rm -f $(HANDOFF_OUT)/mannar_dif*.lib $(HANDOFF_OUT)/*.spef $(HANDOFF_OUT)/*.sdc $(HANDOFF_OUT)/*.tcl \
+	    $(HANDOFF_OUT)/mannar_dif.lef $(HANDOFF_OUT)/east_window.rst.inc
+	$(call flow_stage,7_spef,$(HANDOFF_ENV) openroad -no_init -exit -threads 2 scripts/handoff/write_spef.tcl)
+	@grep -h "^SPEF" $(FLOW_BUILD)/7_spef.log
+	$(call flow_stage,7_sdc,$(HANDOFF_ENV) openroad -no_init -exit -threads 1 scripts/handoff/write_sdc.tcl)
+	@grep -h "^SDC" $(FLOW_BUILD)/7_sdc.log
+	$(call flow_stage,7_handoff,$(HANDOFF_ENV) openroad -no_init -exit -threads 4 flow/handoff.tcl)
+	$(call flow_stage,7_lef_obs,LEF_FILE=$(HANDOFF_OUT)/mannar_dif.lef openroad -no_init -exit -threads 1 scripts/handoff/lef_obs.tcl)
+	@LEF_FILE=$(HANDOFF_OUT)/mannar_dif.lef HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+	    openroad -no_init -exit -threads 2 scripts/handoff/check_lef.tcl > $(FLOW_BUILD)/7_lef_check.log 2>&1; \
+	 status=$$?; grep -hE "^(PASS|FAIL|LEF)" $(FLOW_BUILD)/7_lef_check.log; exit $$status
 	@for mode in cellular general; do for corner in slow typ fast; do \
 	    view=mannar_dif_$${mode}_$$corner; \
-	    MODEL_VIEW=build/handoff/$$view.lib HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    MODEL_VIEW=$(HANDOFF_OUT)/$$view.lib HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+	    HANDOFF_SPEF=$(HANDOFF_OUT)/mannar_dif_$$corner.spef \
 	        openroad -no_init -exit -threads 4 scripts/handoff/check_model.tcl > $(FLOW_BUILD)/7_model_$$view.log 2>&1 \
 	        || { tail -n 40 $(FLOW_BUILD)/7_model_$$view.log; exit 1; }; \
 	    grep -h "^MODEL CHECK" $(FLOW_BUILD)/7_model_$$view.log; \
 	done; done
-	cp $(FLOW_RESULTS)/6_final.gds build/handoff/mannar_dif.gds
-	cp $(FLOW_RESULTS)/6_final.v build/handoff/mannar_dif.v
-	cp $(FLOW_RESULTS)/6_final.spef build/handoff/mannar_dif.spef
-	cp sdc/cellular.sdc sdc/general.sdc sdc/shift.sdc sdc/mannar_dif.clocks.tcl sdc/mannar_dif.ports.tcl build/handoff/
-	@ls build/handoff
+	@HANDOFF_DIR=$(HANDOFF_OUT) SIGNOFF_REPORT=$(HANDOFF_SIGNOFF) CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v \
+	    CHECK_LOG_DIR=$(FLOW_BUILD) sta -no_init -exit scripts/handoff/check_sdc.tcl > $(FLOW_BUILD)/7_check_sdc.log 2>&1; \
+	 status=$$?; grep -hE "^(PASS|FAIL|PATH|[0-9]+ passed)" $(FLOW_BUILD)/7_check_sdc.log; exit $$status
+	python3 scripts/handoff/east_window.py --views $(HANDOFF_OUT) --load $(EAST_WINDOW_LOAD) \
+	    --limits $(EAST_WINDOW_LIMITS) --out $(HANDOFF_OUT)/east_window.rst.inc
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_OUT)/mannar_dif.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_OUT)/mannar_dif.v
+	cp $(FLOW_BUILD)/scan_chains.txt $(HANDOFF_OUT)/mannar_dif.scan_chains.txt
+	@ls $(HANDOFF_OUT)
+
+# Seen to fail: the cellular SDC with one uncertainty changed must fail its
+# read-back at the slow corner, on the setup slack.
+HANDOFF_FAULT = $(FLOW_BUILD)/handoff_fault
+
+handoff-sdc-fault:
+	@mkdir -p $(HANDOFF_FAULT)
+	sed -f tests/cases/sdc_check/setup_uncertainty.sed $(HANDOFF_OUT)/mannar_dif_cellular.sdc \
+	    > $(HANDOFF_FAULT)/mannar_dif_cellular.sdc
+	! cmp -s $(HANDOFF_OUT)/mannar_dif_cellular.sdc $(HANDOFF_FAULT)/mannar_dif_cellular.sdc
+	@HANDOFF_DIR=$(HANDOFF_OUT) CHECK_SDC_DIR=$(HANDOFF_FAULT) SIGNOFF_REPORT=$(HANDOFF_SIGNOFF) \
+	    CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_LOG_DIR=$(HANDOFF_FAULT) CHECK_MODES=cellular CHECK_CORNERS=slow \
+	    sta -no_init -exit scripts/handoff/check_sdc.tcl > $(HANDOFF_FAULT)/check_sdc.log 2>&1; \
+	 status=$$?; grep -hE "^(PASS|FAIL|PATH|[0-9]+ passed)" $(HANDOFF_FAULT)/check_sdc.log; \
+	 test $$status -ne 0 && grep -q "^FAIL sdc_cellular_slow_setup:" $(HANDOFF_FAULT)/check_sdc.log

@@ -6,12 +6,12 @@
 # Liberty view of that mode and corner. Without them, the script writes the
 # abstract LEF and runs itself once for each view, because a session with
 # several corners gives the fast view the slow corner's clock-to-output delays.
-# HANDOFF_DB, HANDOFF_SPEF and HANDOFF_DIR replace the final database, its
-# parasitics and the output folder.
+# Each view reads the hand-off SPEF of its own corner, which write_spef.tcl puts
+# in the output folder first, so that the views see sign-off's parasitics.
+# HANDOFF_DB and HANDOFF_DIR replace the final database and the output folder.
 
-set database    [expr {[info exists ::env(HANDOFF_DB)]   ? $::env(HANDOFF_DB)   : "build/flow/results/6_final.odb"}]
-set parasitics  [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "build/flow/results/6_final.spef"}]
-set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)]  ? $::env(HANDOFF_DIR)  : "build/handoff"}]
+set database    [expr {[info exists ::env(HANDOFF_DB)]  ? $::env(HANDOFF_DB)  : "build/flow/results/6_final.odb"}]
+set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 file mkdir $handoff_dir
 
 if {![info exists ::env(HANDOFF_CORNER)]} {
@@ -39,9 +39,10 @@ if {![info exists ::env(HANDOFF_CORNER)]} {
 # ------------------------------------------------------------------------------
 # Timing model of one mode and corner
 # ------------------------------------------------------------------------------
-set mode   $::env(HANDOFF_MODE)
-set corner $::env(HANDOFF_CORNER)
-set view   mannar_dif_${mode}_$corner
+set mode       $::env(HANDOFF_MODE)
+set corner     $::env(HANDOFF_CORNER)
+set view       mannar_dif_${mode}_$corner
+set parasitics $handoff_dir/mannar_dif_$corner.spef
 
 set flow_corners [list $corner]
 source flow/setup.tcl
