@@ -7,173 +7,407 @@
 Mannar-DIF integration notes
 =============================
 
-1. Block view
-=============
+1. Block
+========
 
-``mannar_dif`` is a hard block with its signal pins on Metal2 to Metal5 along its four edges and its supply pins on
-vertical TopMetal1 straps. TopMetal2 is free for the chip's grid, which feeds the block where its straps cross the
-TopMetal1 pins. The block's drop figure assumes horizontal TopMetal2 straps at a pitch of 300 um or less, each with a
-via array to every TopMetal1 pin that it crosses (section 11.3 of the specification). The outline is twice as wide as tall, so the block sits in the row of IF blocks between the
-downconverter (west) and its east neighbor. The outline of the current floorplan is given in section 11.1 of the
-specification, and it is frozen together with the RTL.
+``mannar_dif`` is the digital IF back end of the spectrum analyzer ASIC, delivered as one flat hard block on IHP SG13G2.
+It takes complex samples from the downconverter on its west edge, filters them with a resolution-bandwidth FIR, forms
+log video, detects and stores traces, measures channel power, and sends each video sample to its east neighbor on a
+forwarded clock. A host programs it over AXI4-Lite from the north. The block is timed at 122.88 MHz in the cellular
+mode and 100 MHz in the general mode, and its scan chains shift at 25 MHz.
 
-===========  ==================================================================================================
-Edge         Pins
-===========  ==================================================================================================
-west         ``clk_a``, ``clk_b``, ``rst_core_n``, ``if_tvalid``, ``if_tdata``, ``if_tuser``
-east         ``clk_fwd``, ``vid_valid``, ``vid_data``, ``vid_rate``, ``vid_user`` (above the odd trace SRAMs)
-north        ``clk_ctrl``, ``rst_ctrl_n``, ``s_axil_*``, ``irq`` (east of the segment SRAM)
-south        ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-===========  ==================================================================================================
+1.1 Hand-off files
+------------------
 
-2. Clocks
+``make handoff`` writes the files below into ``build/handoff`` from the final database of the sign-off run, and checks
+the LEF, the constraints and the Liberty views against that database (sections 2.3, 7.3 and 8.5). The release run and
+its figures are named in section 9.
+
+==============================  ================================================================================
+File                            Content
+==============================  ================================================================================
+``mannar_dif.gds``              layout, with the eight SRAMs as references to the kit's cells
+``mannar_dif.lef``              abstract: outline, pins, obstructions (section 2.3)
+``mannar_dif.v``                final netlist, flat, with scan chains, clock tree and hold cells
+``mannar_dif_slow.spef``,       parasitics of the final layout for each RC corner of the sign-off (section 7.2)
+``mannar_dif_typ.spef``,
+``mannar_dif_fast.spef``
+``mannar_dif_cellular.sdc``,    stand-alone constraints of each mode (section 7.1)
+``mannar_dif_general.sdc``,
+``mannar_dif_shift.sdc``
+``mannar_dif_MODE_CORNER.lib``  six Liberty timing views, cellular and general at slow, typ and fast (section 8)
+``mannar_dif.scan_chains.txt``  the flops of each scan chain in shift order, from ``scan_in`` to ``scan_out``
+==============================  ================================================================================
+
+The views need the kit's standard-cell and SRAM libraries beside them: ``sg13g2_stdcell`` and the SRAM macros
+``RM_IHPSG13_1P_256x32_c2_bm_bist``, ``RM_IHPSG13_2P_256x32_c2_bm_bist``, ``RM_IHPSG13_1P_512x32_c2_bm_bist`` and
+``RM_IHPSG13_1P_64x64_c2_bm_bist``.
+
+2. Floorplan and pins
+=====================
+
+2.1 Outline
+-----------
+
+The die is 2464.56 x 1232.28 um, twice as wide as tall, so that the block sits in the row of IF blocks between the
+downconverter (west) and its east neighbor. The core is 2441.28 x 1209.60 um, inset by 11.52 um east and west and
+11.34 um north and south. The outline is frozen with the RTL.
+
+The SRAMs lie along the edges, each with its signal pins facing the logic. Their place in the final layout is given in
+this table (lower-left and upper-right corners).
+
+===============================  ===============================  =======  ====================================
+Instance                         Macro                            Orient.  Box (um)
+===============================  ===============================  =======  ====================================
+``u_fir.u_hist0.u_macro``        RM_IHPSG13_2P_256x32_c2_bm_bist  MX       (11.52, 11.34) (714.35, 148.31)
+``u_fir.u_coef.u_macro``         RM_IHPSG13_1P_256x32_c2_bm_bist  R0       (11.52, 249.48) (428.16, 368.26)
+``u_fir.u_hist1.u_macro``        RM_IHPSG13_2P_256x32_c2_bm_bist  R0       (11.52, 1081.08) (714.35, 1218.05)
+``u_cpower.u_segments.u_macro``  RM_IHPSG13_1P_64x64_c2_bm_bist   R0       (754.56, 1152.90) (1539.04, 1217.26)
+``u_trace.u_trace_e0.u_macro``   RM_IHPSG13_1P_512x32_c2_bm_bist  MX       (1579.20, 11.34) (1995.84, 202.68)
+``u_trace.u_trace_e1.u_macro``   RM_IHPSG13_1P_512x32_c2_bm_bist  MX       (2036.16, 11.34) (2452.80, 202.68)
+``u_trace.u_trace_o0.u_macro``   RM_IHPSG13_1P_512x32_c2_bm_bist  R0       (1579.20, 355.32) (1995.84, 546.66)
+``u_trace.u_trace_o1.u_macro``   RM_IHPSG13_1P_512x32_c2_bm_bist  R0       (2036.16, 355.32) (2452.80, 546.66)
+===============================  ===============================  =======  ====================================
+
+2.2 Signal pins
+---------------
+
+The block has 202 signal pins, each a 0.20 x 0.72 um rectangle at the die edge, on Metal3 on the west and east edges
+and on Metal2 on the north and south edges. The pins of each group lie in the span given below (the pin centre's
+coordinate along the edge). The LEF gives every pin's exact place.
+
+=====  ======  =========================================================  ==================
+Edge   Layer   Pins                                                       Span (um)
+=====  ======  =========================================================  ==================
+west   Metal3  ``if_tuser``, ``if_tvalid``, ``rst_core_n``, ``if_tdata``  y 566.6 to 640.1
+west   Metal3  ``clk_b``, ``clk_a``                                       y 719.9 and 722.0
+east   Metal3  ``clk_fwd``, ``vid_user``, ``vid_valid``, ``vid_rate``,    y 587.6 to 644.3
+               ``vid_data``
+north  Metal2  ``irq``, ``rst_ctrl_n``, ``s_axil_*``, ``clk_ctrl``        x 1561.4 to 1830.2
+north  Metal2  ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``             x 2434.9 to 2442.1
+south  Metal2  ``scan_out``, ``scan_in``                                  x 735.8 to 771.8
+south  Metal2  ``test_mode``, ``scan_en``, ``scan_clk``                   x 1230.2 to 1235.0
+=====  ======  =========================================================  ==================
+
+The four address bits at the north-east corner are read by nothing (every register is a 32-bit word), so the pin
+placer put them apart from their buses. ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are driven low. Every other input
+drives one buffer beside its pin, and every output is driven by one; the Liberty views give the pin capacitances.
+
+2.3 Abstract
+------------
+
+The LEF holds the outline as a class BLOCK macro, every pin with its shapes, and obstructions over the whole die on
+Metal1 to Metal5 and TopMetal1, with each pin cut out at the layer's minimum spacing (the supply pins too, on
+TopMetal1). TopMetal2 is free for the chip. ``make lef-check`` compares the LEF with the final database (size, every
+pin's name, direction, use, layer and shapes, obstruction cover outside the pins, no obstruction over a pin, TopMetal2
+free), and ``make lef-check-cases`` shows it failing on a moved pin, a renamed pin and a gap in an obstruction.
+
+The LEF has no antenna figures for its pins. The block's own nets meet the kit's antenna rules, but a chip-level
+antenna check of a net that joins a block pin cannot count the block's side of it from this abstract.
+
+3. Supply
 =========
 
-Both sample clocks must run whenever the block runs, because the clock switch synchronizes each source's enable with
-the other source. The host selects the source with ``CLK_SEL`` while no sweep is active or armed, then waits until
-``CLK_STATUS`` shows the new source running before it arms a sweep. The downconverter must launch its stream on the
-same clock. The insertion delay from either sample pin to the core registers is held at 2.7 ns or less, with the two
-within 0.3 ns, so that the west interface can be timed against the downconverter's own tree.
+The block has one supply, ``VDD`` at 1.2 V, and ground ``VSS``. Both are vertical TopMetal1 straps, 4 um wide and
+75.6 um apart for each net, running from y = 11.12 to 1221.16 um: ``VSS`` from x = 23.12 um and ``VDD`` from
+x = 37.12 um, 33 and 32 straps. A few short pieces of the same nets stand where an SRAM interrupts the pattern.
+The chip's grid feeds the block from horizontal TopMetal2 straps with a via array at each crossing.
 
-``clk_fwd`` is the core clock, taken from the tree beside the east registers. The east neighbor captures ``vid_*``
-with it. The block meets these budgets at the ``clk_fwd`` pin, with 20 fF on every output.
+The block's static drop figure assumes crossings in four rows at y = 161.34, 461.34, 761.34 and 1061.34 um, 300 um
+apart, which gives 262 feed points. At the power of a sustained sweep the drop was under 0.04% on each net (section 9).
+A chip grid whose TopMetal2 pitch is coarser than 300 um over the block must repeat the analysis at the top, where the
+block's share adds to the chip's own drop. The SRAMs are fed inside the block through Metal5 straps across their
+Metal4 supply pins.
 
-==========  ==============================  ==============================
-Mode        Output delay, max (ns)          Output delay, min (ns)
-==========  ==============================  ==============================
-cellular    3.7                             -0.4
-general     4.5                             -0.5
-==========  ==============================  ==============================
+4. Clocks
+=========
 
-So in the cellular mode a ``vid_*`` output settles at the pin at most 8.138 - 3.7 = 4.438 ns after a rising edge of
-``clk_fwd``, and does not change earlier than 0.4 ns after that edge (0.5 ns in the general mode). The west inputs are timed against the mean arrival of
-the core clock at the west registers (cellular 0.4 to 3.3 ns, general 0.5 to 4.0 ns), and the AXI4-Lite port and
-``irq`` against the control clock (0 to 7.3 ns).
+4.1 Pins and modes
+------------------
 
-3. Resets and start-up
-======================
+The block has four clock pins. The two sample clocks must both run whenever the block runs, and the downconverter
+launches its stream on the one that the block has selected.
 
-Hold both reset pins low while the clocks start, so that ``CLK_SEL`` and the clock switch return to ``clk_a``. Release
-``rst_ctrl_n`` and ``rst_core_n``. After the core reset the trace clearing pass runs for 512 core cycles, and no sweep
-starts meanwhile. Then load the coefficient SRAM and the segment table, write the sweep settings, enable the interrupts,
-and arm a sweep with ``CTRL.SINGLE`` or ``CTRL.ENABLE``. Each reset alone behaves as section 3 of the specification
-states. In particular, a control reset alone leaves the core clock and a running sweep untouched.
+============  =====  =======  ===========  =============================================================
+Pin           Edge   MHz      Period (ns)  Use
+============  =====  =======  ===========  =============================================================
+``clk_a``     west   122.88   8.138        sample clock of the cellular mode
+``clk_b``     west   100      10.000       sample clock of the general mode
+``clk_ctrl``  north  61.44    16.276       AXI4-Lite and the control registers, asynchronous to the core
+``scan_clk``  south  25       40.000       scan shift, both domains, with ``test_mode`` high
+``clk_fwd``   east   as core               output, the core clock forwarded to the east neighbor
+============  =====  =======  ===========  =============================================================
 
-4. Test
+The insertion delay from ``clk_a`` or ``clk_b`` to the core registers is at most 2.7 ns at the slow corner, with the
+two pins within 0.3 ns of each other, so that the west interface can be timed against the downconverter's own tree.
+The shortest high or low phase of the core clock at its registers and at ``clk_fwd`` is at least 4.0 ns at every
+corner, against the 4.069 ns half period of ``clk_a``. Section 9 gives the figures.
+
+4.2 Switching the sample clock
+------------------------------
+
+``CLK_SEL`` (address 0x14, bit 0: 0 ``clk_a``, 1 ``clk_b``) selects the core clock, and ``CLK_STATUS`` (0x18, bit 0
+the source now running, bit 1 a switch in progress) reports it. The switch is glitch-free: the running source stops at
+its own falling edge, and the new one starts after two of its own falling edges once the old one is seen stopped.
+The host switches as follows.
+
+1. Wait until no sweep is active or armed. A write to ``CLK_SEL`` while a sweep is active or armed is answered with
+   SLVERR and changes nothing.
+2. Write ``CLK_SEL``.
+3. Poll ``CLK_STATUS`` until bit 1 is low and bit 0 equals the new selection. A switch took 33 to 36 core cycles in
+   the switch test.
+4. Move the downconverter's stream to the new clock, then arm the next sweep.
+
+``clk_fwd`` follows the core clock through the switch, so the east neighbor sees the source change without a short
+phase. The switch test repeats this twenty times between short sweeps, and its results are in the clock-switch test
+document.
+
+4.3 East interface
+------------------
+
+The east neighbor captures ``vid_*`` with ``clk_fwd``. The block meets these output budgets at the pins, counted from
+the rising edge of ``clk_fwd`` at its pin, with 20 fF on every output.
+
+========  ======================  ======================  ========================================
+Mode      Output delay, max (ns)  Output delay, min (ns)  ``vid_*`` changes after ``clk_fwd`` (ns)
+========  ======================  ======================  ========================================
+cellular  3.7                     -0.4                    from 0.4 to 8.138 - 3.7 = 4.438
+general   4.5                     -0.5                    from 0.5 to 10.000 - 4.5 = 5.500
+========  ======================  ======================  ========================================
+
+The west inputs are timed against the mean arrival of the core clock at the west registers (cellular 0.4 to 3.3 ns,
+general 0.5 to 4.0 ns of input delay), and the AXI4-Lite port and ``irq`` against the control clock at its registers
+(0 to 7.3 ns). Section 8.3 gives the east figures from the Liberty views.
+
+5. Resets
+=========
+
+Both reset pins are active low and asynchronous. Each domain releases its reset through a two-stage synchronizer of its
+own clock, so a reset pin can be driven from any domain.
+
+5.1 Start-up
+------------
+
+Hold both pins low while the clocks start, so that ``CLK_SEL`` and the clock switch return to ``clk_a``. Release
+``rst_ctrl_n`` and ``rst_core_n``. After the core reset the trace store clears all its points, which takes 512 core
+cycles, and no sweep starts meanwhile. Then load the coefficient SRAM and the segment table, write the sweep settings,
+enable the interrupts, and arm a sweep with ``CTRL.SINGLE`` or ``CTRL.ENABLE``.
+
+5.2 Core reset alone
+--------------------
+
+While ``rst_core_n`` is low, west samples are ignored, ``vid_valid`` is low and ``vid_data``, ``vid_rate`` and
+``vid_user`` are zero, and every host access to a core address is answered with SLVERR. ``CLK_SEL`` and
+``CLK_STATUS`` stay accessible, and the core clock keeps its source. A sweep in progress is abandoned without further
+video, trace writes or verdicts. The settings return to their reset values and must be written again, while the
+coefficient and segment SRAMs keep their contents. After the release the trace store clears its points (512 core
+cycles) before a sweep can start. An access in flight in the host bridge when the reset falls is answered with SLVERR,
+and a write in flight may or may not have taken effect.
+
+5.3 Control reset alone
+-----------------------
+
+While ``rst_ctrl_n`` is low, the AXI4-Lite ready and valid outputs and ``irq`` are low, and a transaction in progress
+is dropped without a response. The core keeps running, including a sweep in progress, and ``CLK_SEL`` keeps its value,
+so the core clock does not move. The slave accepts an address from the second rising edge of ``clk_ctrl`` after its
+synchronizer has released.
+
+5.4 Both resets
+---------------
+
+With both pins low, ``CLK_SEL`` returns to 0 and the switch selects ``clk_a``. The assertion can cut a short pulse on
+the core clock, which is harmless because every core and control flop is in reset at the same time.
+
+6. Test
 =======
 
-With ``test_mode`` high, both domains run on ``scan_clk`` and the reset pins reach the flops directly. ``scan_en``
-selects shift. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 hold the core domain, chain 7
-the control domain. The clock-switch and synchronizer flops are on no chain.
+With ``test_mode`` high, both domains run on ``scan_clk``, the reset pins reach the flops directly, and ``scan_en``
+selects shift; ``scan_en`` is also the test enable of every clock gate. Keep ``test_mode`` and ``scan_en`` low in
+function. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the core domain's flops,
+1,039 or 1,040 each, and chain 7 the control domain's 181. Each chain puts its falling-edge flops first, so no lockup
+latch is needed. The flops of the clock switch and of the synchronizers are on no chain. ``mannar_dif.scan_chains.txt``
+lists each chain's flops in shift order.
 
-5. Timing views
+Shift is timed at 25 MHz in the shift mode, with ``test_mode`` and ``scan_en`` high and both reset pins held high, and
+every chain was simulated shifting through the final netlist. Capture, with ``test_mode`` high and ``scan_en`` low, is
+not one of the sign-off modes. In capture both domains and the crossings between them run on ``scan_clk``, so pattern
+generation must mask the receiving flops of the synchronizers and the host bridge, and capture timing is for the chip's
+test constraints.
+
+7. Constraints and parasitics
+=============================
+
+7.1 Constraints
+---------------
+
+``mannar_dif_cellular.sdc``, ``mannar_dif_general.sdc`` and ``mannar_dif_shift.sdc`` are plain SDC, written by
+``make handoff`` from the final database. Each holds the mode's clocks and generated clocks (``clk_core`` at the output
+of the clock switch and ``clk_fwd`` at its pin), the case analysis that selects the mode, the port budgets of section
+4.3 with their reference pins resolved to register clock pins, the drivers and loads of the ports, the exceptions with
+their reasons as comments, uncertainty and derates. They name leaf pins of the final netlist and need no script.
+
+The port budgets count from the mean clock arrival at the registers that each port meets, so each budget refers to the
+clock pin of the register nearest that mean, ``u_cpower.measured[0]`` for the core ports and ``u_bridge.ctl_rdata[12]``
+for the control ports. The sign-off picks the nearest register at each corner on its own, while a file names one
+register for all corners, the one nearest the mean over the slow, typical and fast corners together. Its clock arrives
+within 3.3 ps of the sign-off's choice at every corner, so a port path's slack differs from the sign-off's by 3.4 ps at
+most. Timers keep one reference pin for each port and clock edge, so a file cannot give different registers for the
+maximum and the minimum.
+
+7.2 Parasitics
+--------------
+
+The three SPEF files are one extraction of the final layout with the kit's OpenRCX rules for SG13G2 and the kit's via
+resistances. The rules are nominal, so the slow and fast files carry every capacitance scaled by 1.12 and 0.88, as
+the sign-off scales them, and all three files use ``*C_UNIT 1 PF``. Resistance is the same in all three. Use the slow
+file with the slow libraries and the fast file with the fast ones.
+
+=================  ==================  =================================
+File               Capacitance factor  Corner
+=================  ==================  =================================
+``..._slow.spef``  1.12                slow, 1.08 V, 125 C
+``..._typ.spef``   1.00                typical, 1.20 V, 25 C
+``..._fast.spef``  0.88                fast, 1.32 V, -40 C (SRAMs -55 C)
+=================  ==================  =================================
+
+7.3 Check of the constraints
+----------------------------
+
+``make handoff`` reads each mode's file back in a fresh OpenSTA session with the final netlist, the kit's libraries
+and the SPEF of the corner, at the slow and the fast corner, and compares the worst setup and hold slack with the
+sign-off's. It fails on a difference of more than 5 ps, and ``make handoff-sdc-fault`` shows it failing on a file with
+one uncertainty changed. The timer must run with propagated clocks, on-chip variation, and the recovery, removal and
+clock-gating checks, as the files' headers say. Section 9 gives the result of the release run.
+
+8. Timing views
 ===============
 
-``make handoff`` writes a Liberty view of the block for each mode that carries data and for each corner, next to the
-LEF, GDS, netlist and SPEF in ``build/handoff``. Each view is extracted from the routed database and its parasitics
-with ``write_timing_model``, holds one cell ``mannar_dif``, and has the file's name as its library name.
+``make handoff`` writes a Liberty view of the block for each mode that carries data and for each corner. Each view is
+written with ``write_timing_model`` from the final database and the SPEF of its corner, in a session with only that
+corner loaded, holds one cell ``mannar_dif``, and has the file's name as its library name.
 
-5.1 Modes and corners
+8.1 Modes and corners
 ---------------------
 
 The six views are listed below. A view is timed against the sample clock that its mode selects with ``CLK_SEL``.
 
-================================  ========  ============  ===========================
+================================  ========  ============  =====================
 File                              Mode      Sample clock  Corner
-================================  ========  ============  ===========================
+================================  ========  ============  =====================
 ``mannar_dif_cellular_slow.lib``  cellular  ``clk_a``     slow, 1.08 V, 125 C
 ``mannar_dif_cellular_typ.lib``   cellular  ``clk_a``     typical, 1.20 V, 25 C
 ``mannar_dif_cellular_fast.lib``  cellular  ``clk_a``     fast, 1.32 V, -40 C
 ``mannar_dif_general_slow.lib``   general   ``clk_b``     slow, 1.08 V, 125 C
 ``mannar_dif_general_typ.lib``    general   ``clk_b``     typical, 1.20 V, 25 C
 ``mannar_dif_general_fast.lib``   general   ``clk_b``     fast, 1.32 V, -40 C
-================================  ========  ============  ===========================
+================================  ========  ============  =====================
 
 The fast views use the SRAMs' characterization at -55 C, which is the kit's only fast one for them. Shift has no view.
 
-5.2 Arcs
+8.2 Arcs
 --------
 
 Every view holds the arcs below. Delays are tables over the load on the pin. The capacitance of an output pin in the
 view is the block's own wiring on that net, and a chip-level timer adds it to the load of the net, as the tables
 expect. Setup and hold are single values.
 
-===================================  ======================  ================================================
-Pins                                 Arc, related pin        Meaning
-===================================  ======================  ================================================
-``vid_*``                            rising_edge,            Delay from the sample clock's rising edge at its
-                                     sample clock            pin, through the clock switch, the tree, the
-                                                             output register and the east delay cells
-``clk_fwd``                          combinational,          Insertion delay of the sample clock to
-                                     positive unate,         ``clk_fwd``, for rise and fall
-                                     sample clock
-``if_*``                             setup_rising,           Setup and hold at the sample clock's pin, the
-                                     hold_rising,            worst over the registers that each input reaches
-                                     sample clock
-``s_axil_*`` inputs                  setup_rising,           Setup and hold at the ``clk_ctrl`` pin
-                                     hold_rising,
-                                     ``clk_ctrl``
-``s_axil_*`` outputs, ``irq``        rising_edge,            Delay from the rising edge at the ``clk_ctrl``
-                                     ``clk_ctrl``            pin
-``clk_a``, ``clk_b``, ``clk_ctrl``   min_clock_tree_path,    Earliest and latest arrival at any register the
-                                     max_clock_tree_path     clock reaches in the mode, the clock switch's
-                                                             own flops included
-===================================  ======================  ================================================
+==================================  ====================  ================================================
+Pins                                Arc, related pin      Meaning
+==================================  ====================  ================================================
+``vid_*``                           rising_edge,          Delay from the sample clock's rising edge at its
+                                    sample clock          pin, through the clock switch, the tree, the
+                                                          output register and the east delay cells
+``clk_fwd``                         combinational,        Insertion delay of the sample clock to
+                                    positive unate,       ``clk_fwd``, for rise and fall
+                                    sample clock
+``if_*``                            setup_rising,         Setup and hold at the sample clock's pin, the
+                                    hold_rising,          worst over the registers that each input reaches
+                                    sample clock
+``s_axil_*`` inputs                 setup_rising,         Setup and hold at the ``clk_ctrl`` pin
+                                    hold_rising,
+                                    ``clk_ctrl``
+``s_axil_*`` outputs, ``irq``       rising_edge,          Delay from the rising edge at the ``clk_ctrl``
+                                    ``clk_ctrl``          pin
+``clk_a``, ``clk_b``, ``clk_ctrl``  min_clock_tree_path,  Earliest and latest arrival at any register the
+                                    max_clock_tree_path   clock reaches in the mode, the clock switch's
+                                                          own flops included
+==================================  ====================  ================================================
 
 A chip-level timer carries the sample clock through the ``clk_fwd`` arc to the east neighbor, so the neighbor's
 registers see the block's insertion delay. A combinational generated clock on the block's ``clk_fwd`` pin, with the
 sample clock pin as its source, gives the same latency.
 
-5.3 East interface
-------------------
+8.3 East interface in the views
+-------------------------------
 
 ``clk_fwd`` and every ``vid_*`` output count from the same edge of the sample clock, so a ``vid_*`` output changes
-after ``clk_fwd`` by the difference of their two arcs. The table below gives these figures for the cellular mode of
-run 014, the signed-off layout, from flat timing of its database and SPEF with 20 fF on each pin. The check of
-section 5.5 found the views within 0.6 ps of that timing on the pins it compares. The general mode differs by 13 ps at
-most in the first two columns and by 1 ps in the last.
+after ``clk_fwd`` by the difference of their two arcs. The table below is computed from the six views of the release
+run at 20 fF on every pin, by ``scripts/handoff/east_window.py``, against the window of section 4.3.
 
-========  ================  ==============  ================================
-Corner    ``clk_fwd`` (ns)  ``vid_*`` (ns)  ``vid_*`` after ``clk_fwd`` (ns)
-========  ================  ==============  ================================
-slow      2.202             3.715 to 4.469  1.513 to 2.267
-typical   1.456             2.404 to 2.872  0.948 to 1.416
-fast      1.034             1.673 to 1.983  0.639 to 0.950
-========  ================  ==============  ================================
+.. include:: east_window.rst.inc
 
-The largest difference stays below the 4.438 ns (cellular) and 5.500 ns (general) that the budgets of section 2
-allow, and the smallest stays above their 0.4 ns and 0.5 ns hold margins.
-
-5.4 Limits of the views
+8.4 Limits of the views
 -----------------------
 
 The views leave out the items below, which the chip's timing must cover otherwise.
 
-========================  ==============================================================================================
-Item                      Treatment in the views
-========================  ==============================================================================================
-Early delays              Each arc holds the late arrival of its corner. The early arrival was up to 87 ps sooner at
-                          the slow corner and 31 ps at the fast one in run 010. Nearly all of it lies in the clock
-                          path that ``clk_fwd`` and ``vid_*`` share, so their difference changes by less than 1 ps.
-On-chip variation         The block's own derates of 5% are left out. The chip's derate applies to each arc as a whole.
-Input transition          The arcs assume an ideal edge at the clock and data pins and depend on the load only.
-Test ports                ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have no arcs. They are
-                          static in both modes or serve shift, which is timed with ``shift.sdc``, the netlist and the
-                          SPEF.
-Resets                    ``rst_core_n`` and ``rst_ctrl_n`` have no arcs. They are asserted asynchronously and released
-                          through the block's own synchronizers (section 3).
-Unused host bits          ``s_axil_araddr[1:0]`` and ``s_axil_awaddr[1:0]`` reach no register, and ``s_axil_bresp[0]``
-                          and ``s_axil_rresp[0]`` are tied low, so they have no arcs.
-Clock switching           A view holds one source. The switch-over and the crossings inside the block are covered by
-                          the block's own constraints.
-Supply pins               ``VDD`` and ``VSS`` appear as input pins without arcs.
-========================  ==============================================================================================
+=================  =============================================================================================
+Item               Treatment in the views
+=================  =============================================================================================
+Early delays       Each arc holds the late arrival of its corner. The early arrival was up to 87 ps sooner at
+                   the slow corner and 31 ps at the fast one in run 010. Nearly all of it lies in the clock
+                   path that ``clk_fwd`` and ``vid_*`` share, so their difference changes by less than 1 ps.
+On-chip variation  The block's own derates of 5% are left out. The chip's derate applies to each arc as a whole.
+Input transition   The arcs assume an ideal edge at the clock and data pins and depend on the load only.
+Test ports         ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have no arcs. They are
+                   static in both modes or serve shift, which is timed with the shift constraints, the netlist
+                   and the SPEF.
+Resets             ``rst_core_n`` and ``rst_ctrl_n`` have no arcs. They are asserted asynchronously and released
+                   through the block's own synchronizers (section 5).
+Unused host bits   ``s_axil_araddr[1:0]`` and ``s_axil_awaddr[1:0]`` reach no register, and ``s_axil_bresp[0]``
+                   and ``s_axil_rresp[0]`` are tied low, so they have no arcs.
+Clock switching    A view holds one source. The switch-over and the crossings inside the block are covered by
+                   the block's own constraints.
+Supply pins        ``VDD`` and ``VSS`` appear as input pins without arcs.
+=================  =============================================================================================
 
-5.5 Check of the views
+Where these matter, time the block flat with its netlist, the SPEF of the corner and the stand-alone constraints of
+section 7.
+
+8.5 Check of the views
 ----------------------
 
 ``make handoff`` checks every view with ``scripts/handoff/check_model.tcl`` and fails when a check fails. A view
-passes when each ``vid_*``, ``if_*`` and ``clk_fwd`` pin and each AXI4-Lite handshake pin has its arcs from section 5.2,
-no delay table holds a negative value, and the view agrees with flat timing of the routed database and its SPEF within
-20 ps. The delays compared are ``clk_fwd``, ``vid_data[0]`` and ``vid_valid`` (rise and fall, 20 fF) and the setup and
-hold of ``if_tdata[0]`` and ``if_tvalid``. For run 014 the largest difference over the six views is 0.6 ps.
+passes when each ``vid_*``, ``if_*`` and ``clk_fwd`` pin and each AXI4-Lite handshake pin has its arcs from section 8.2,
+no delay table holds a negative value, and the view agrees with flat timing of the routed database and the same SPEF
+within 20 ps. The delays compared are ``clk_fwd``, ``vid_data[0]`` and ``vid_valid`` (rise and fall, 20 fF) and the
+setup and hold of ``if_tdata[0]`` and ``if_tvalid``.
+
+9. Figures of the release run
+=============================
+
+The figures below come from the sign-off of the final layout in run 016 (``signoff run signoff/mannar_dif.toml``,
+SIGNOFF PASS) and from ``make handoff`` on the same database. Slack is the worst over the slow, typical and fast corners.
+
+========================================  ====================================  =====================
+Figure                                    Value                                 Limit
+========================================  ====================================  =====================
+setup slack, cellular / general / shift   +0.484 / +0.870 / +2.060 ns (slow)    0
+hold slack, cellular / general / shift    +0.113 / +0.032 / +0.071 ns (fast)    0
+insertion from ``clk_a`` / ``clk_b``      2.254 / 2.268 ns (slow)               2.7 ns, within 0.3 ns
+skew at the core registers                0.487 ns                              0.6 ns
+shortest core-clock phase, slow/typ/fast  4.006 / 4.032 / 4.041 ns              4.0 ns
+clock-switch test                         20 switches, 21,447 core cycles, all  50,000 cycles
+                                          traces matched
+static drop, worst net                    0.038% (262 feed points)              2%
+power, sustained sweep, typical           42.3 mW                               none
+die                                       2464.56 x 1232.28 um                  3,037,100 um2
+standard cells, utilization               73,218 cells, 58.4% of the core       none
+constraint read-back, 12 slacks           within 0.4 ps of the sign-off         5 ps
+Liberty views against flat timing         within 0.8 ps                         20 ps
+east window, smallest margin              0.132 ns (general, fast, early side)  0
+LEF check                                 every item passed                     none
+========================================  ====================================  =====================
+
+The sign-off ran the kit's DRC deck without its extra rules and without metal density, and it treats the SRAMs as the
+kit's black boxes in DRC and LVS. The drop figure holds for the TopMetal2 rows of section 3.
