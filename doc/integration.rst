@@ -386,8 +386,10 @@ setup and hold of ``if_tdata[0]`` and ``if_tvalid``.
 9. Figures of the release run
 =============================
 
-The figures below come from the sign-off of the final layout in run 016 (``signoff run signoff/mannar_dif.toml``,
-SIGNOFF PASS) and from ``make handoff`` on the same database. Slack is the worst over the slow, typical and fast corners.
+The release run of release 1.0 (run 017) built the block from a clean checkout of the release commit with
+``make signoff`` and ``make handoff``. The sign-off gave SIGNOFF PASS, and the figures below come from it, from the
+project's own checks in the same run and from the hand-off checks. Slack is the worst over the slow, typical and fast
+corners.
 
 ========================================  ====================================  =====================
 Figure                                    Value                                 Limit

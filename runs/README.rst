@@ -30,6 +30,7 @@ Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)
 014    663dc9b                    sign-off pass   +0.484    0          +0.032        0           0       1,114,380   ``014-signoff-pass.rst``
 015    10cbdb1 (clean clone)      sign-off pass   +0.484    0          +0.032        0           0       1,114,380   ``014-signoff-pass.rst``
 016    92cb80d (run 014 layout)   sign-off pass   +0.484    0          +0.032        0           0       1,114,380   ``016-closure-signoff.rst``
+017    946d944 (v1.0, clean)      release         +0.484    0          +0.032        0           0       1,114,380   ``017-release.rst``
 =====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =========================
 
 Area is the standard-cell area with buffers for synthesis, the design area with the SRAMs for placement, and the

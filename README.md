@@ -14,46 +14,43 @@ by `make picture` from the final database.
 
 ## Release 1.0
 
-This is release 1.0 of `mannar_dif`, the commit tagged `v1.0`. Its release run, `make signoff` and `make handoff` from
-a clean checkout of that commit with an empty build folder, is run 017, recorded in [runs/](runs/README.rst) by the
-commit that follows the tag.
-
-The block is **signed off**: `signoff run signoff/mannar_dif.toml` gave SIGNOFF PASS on run 016 inside the project
-folder, with the outline goal of the locked limits, 29 checks passed (five had nothing to judge) in the cellular,
-general and shift modes at the slow, typical and fast corners, and the project's own checks passed on the same
-database. `signoff/pending` is empty. The RTL is frozen at commit ee94a32 and the layout is that of run 014 (flow of
-commit 663dc9b), which run 015 rebuilt from an empty build folder with the same figures.
+This is release 1.0 of `mannar_dif`: commit 946d944, tagged `v1.0`. Its release run (run 017) built that commit from a
+clean checkout inside the project folder with an empty build folder: `make signoff` gave SIGNOFF PASS with 30 checks
+passed (lock, goals and record among them; four had nothing to judge) in the cellular, general and shift modes at the
+slow, typical and fast corners, the project's own checks passed, and `make handoff` wrote every hand-off view and
+passed every check of them, in 69 minutes in all ([runs/017-release.rst](runs/017-release.rst)). `signoff/pending` is
+empty. The RTL is frozen at commit ee94a32, and the layout is that of runs 014 to 017, which repeat each other exactly.
 
 ## Targets and results
 
-Each figure names the run that gave it; runs are recorded in [runs/](runs/README.rst). Runs 014 and 016 judged the
-same database; run 016 used the switch test with a sweep after every switch and the outline goal.
+Each figure names the run that gave it; runs are recorded in [runs/](runs/README.rst). Run 017 is the release run;
+the worst SRAM slew and load were read from run 014's reports, whose layout is the same.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput at the widest RBW | 4.0 cycles a sample | 4.000 | 016, bench `test=workload` | met |
-| Latency, west register to east register | 22 edges | 21 | 016, bench `test=workload` | met |
-| Clock-switch test | 20 switches between sweeps, traces match, under 50,000 core cycles, phase 4.0 ns | 20 switches, each followed by a matching sweep; 21,447 cycles; 4.069 ns; RTL, synthesized and final netlists | 016, [switch test results](doc/switch_test.rst) | met |
-| Shortest core-clock phase, static timing | 4.0 ns | 4.006 / 4.032 / 4.041 ns (slow / typ / fast) | 016, `scripts/clock/pulse.tcl` | met |
-| Insertion delay from clk_a / clk_b | 2.7 ns | 2.254 / 2.268 ns | 014, `scripts/clock/insertion.tcl` | met |
-| Insertion of the two pins within | 0.3 ns | 0.014 ns | 014 | met |
-| Skew at core sinks | 0.6 ns | 0.487 ns | 014 | met |
-| Setup, every mode and corner | 0 ns | +0.484 ns (cellular, slow) | 016, sign-off | met |
-| Hold, every mode and corner | 0 ns | +0.032 ns (general, fast, `vid_user[1]`) | 016, sign-off | met |
+| Throughput at the widest RBW | 4.0 cycles a sample | 4.000 | 017, bench `test=workload` | met |
+| Latency, west register to east register | 22 edges | 21 | 017, bench `test=workload` | met |
+| Clock-switch test | 20 switches between sweeps, traces match, under 50,000 core cycles, phase 4.0 ns | 20 switches, each followed by a matching sweep; 21,447 cycles; 4.069 ns; RTL, synthesized and final netlists | 017, [switch test results](doc/switch_test.rst) | met |
+| Shortest core-clock phase, static timing | 4.0 ns | 4.006 / 4.032 / 4.041 ns (slow / typ / fast) | 017, `scripts/clock/pulse.tcl` | met |
+| Insertion delay from clk_a / clk_b | 2.7 ns | 2.254 / 2.268 ns | 017, `scripts/clock/insertion.tcl` | met |
+| Insertion of the two pins within | 0.3 ns | 0.014 ns | 017 | met |
+| Skew at core sinks | 0.6 ns | 0.487 ns | 017 | met |
+| Setup, every mode and corner | 0 ns | +0.484 ns (cellular, slow) | 017, sign-off | met |
+| Hold, every mode and corner | 0 ns | +0.032 ns (general, fast, `vid_user[1]`) | 017, sign-off | met |
 | Slew, capacitance, fanout | Liberty | worst SRAM input 0.476 ns (0.595), SRAM output 55.4 fF (64) | 014, sign-off | met |
-| Routing, LVS, parasitics | clean | clean | 016, sign-off | met |
-| DRC (kit deck, without the extra rules) | clean | 0 | 016, sign-off | met, see below |
-| Antennas | clean | 0 | 016, sign-off | met |
-| Static IR drop | 2% per rail | 0.038% (262 feed points) | 016, sign-off | met, see below |
-| Power at the sustained sweep | | 42.3 mW (typical corner) | 016, sign-off | |
-| Outline | 2:1, 53% start; at most 3,037,100 um2 | 2464.56 x 1232.28 um (3,037,028 um2), 52.8% start, 58.4% final | 016, sign-off goal | met |
-| Size | planned 57,300 logic cells (specification 1.1) | 57,300 logic cells, buffers and ties aside | 016, sign-off | as planned |
-| Scan chains | 7 balanced within 10%, 1 control | 1,039-1,040 flops, 181; shift simulation passes | 014, `make scan-sim` | met |
-| Four-state outputs after reset | no X | 5 port groups clean | 014, `make xcheck` | met |
-| Coverage | 90% lines and branches | 99.09% / 98.60% | 016, sign-off | met |
-| Mutants | 85% (70% control) | 93.3% / 80% | 016, sign-off | met |
-| Hand-off constraints read back | sign-off's slack within 5 ps | 12 slacks within 0.4 ps | `make handoff` on run 014's database | met |
-| Hand-off views against flat timing | 20 ps | 0.8 ps | `make handoff` | met |
+| Routing, LVS, parasitics | clean | clean | 017, sign-off | met |
+| DRC (kit deck, without the extra rules) | clean | 0 | 017, sign-off | met, see below |
+| Antennas | clean | 0 | 017, sign-off | met |
+| Static IR drop | 2% per rail | 0.038% (262 feed points) | 017, sign-off | met, see below |
+| Power at the sustained sweep | | 42.3 mW (typical corner) | 017, sign-off | |
+| Outline | 2:1, 53% start; at most 3,037,100 um2 | 2464.56 x 1232.28 um (3,037,028 um2), 52.8% start, 58.4% final | 017, sign-off goal | met |
+| Size | planned 57,300 logic cells (specification 1.1) | 57,300 logic cells, buffers and ties aside | 017, sign-off | as planned |
+| Scan chains | 7 balanced within 10%, 1 control | 1,039-1,040 flops, 181; shift simulation passes | 017, `make scan-sim` | met |
+| Four-state outputs after reset | no X | 5 port groups clean | 017, `make xcheck` | met |
+| Coverage | 90% lines and branches | 99.09% / 98.60% | 017, sign-off | met |
+| Mutants | 85% (70% control) | 93.3% / 80% | 017, sign-off | met |
+| Hand-off constraints read back | sign-off's slack within 5 ps | 12 slacks within 0.4 ps | 017, `make handoff` | met |
+| Hand-off views against flat timing | 20 ps | 0.8 ps | 017, `make handoff` | met |
 
 The first plan estimated about 32,000 logic cells. The frozen design has 57,300, because `LANES` = 2 is needed for eight
 taps at four core cycles a sample (one lane gives only four), and because the channel-power result file of two banks
