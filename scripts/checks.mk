@@ -1,6 +1,6 @@
 # ==============================================================================
 # checks.mk
-# Netlist checks, abstract LEF check and unit size
+# Own checks, reports and hand-off checks
 # ==============================================================================
 
 CHECKS_BUILD   ?= build/checks
