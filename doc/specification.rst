@@ -723,6 +723,9 @@ floorplan, pins, macros, chains         ``scripts/flow_check/check_floorplan.tcl
 scan shift through every chain          ``scripts/scan/scan_sim.py``
 control outputs after reset (4-state)   ``scripts/xcheck/xcheck.py``
 hand-off timing views                   ``scripts/handoff/check_model.tcl``
+hand-off abstract                       ``scripts/handoff/check_lef.tcl``
+hand-off constraints, read back         ``scripts/handoff/check_sdc.tcl``
+east window of the hand-off views       ``scripts/handoff/east_window.py``
 ======================================  ===========================================================
 
 14.1 Flow margins
