@@ -86,9 +86,10 @@ Open, each with its figure and cause:
   picks one at each corner; port-path slack differs from the sign-off's by 3.4 ps at most (integration notes 7.1).
 - An ECO round routes the whole design again, which took 70 minutes with its antenna rounds in a trial on run 013.
 
-Area to recover after release (RTL changes, not made): building each 12-bit half square in `mag_squared` as a folded
-squarer would save about 1,300 logic cells (12,300 um2), from a trial synthesis of the unit alone with the
-variant matched against the RTL in simulation. One shared carry-save tree module in place of the six trees written
+Area to recover after release (RTL changes, not made): `mag_squared` already splits each 24-bit square into two 12-bit
+halves and forms their cross product once, but builds each half square as a full partial-product array. A folded
+squarer would save about 1,300 logic cells (12,300 um2), from a trial synthesis of the unit alone with the variant
+matched against the RTL in simulation. One shared carry-save tree module in place of the six trees written
 out in `mac_lane`, `log_convert`, `trace_detect` and `video_filter` saves no cells in trial syntheses (within 50 cells
 either way) and would only remove about 150 lines of repeated code.
 
