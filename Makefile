@@ -30,14 +30,14 @@ test: model-check mutants
 # Constraints and taps on the placed design
 # ----------------------------------------------------------------------------
 
-early: $(FLOW_BUILD)/3_2_scan.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_2_scan.odb
+early: $(FLOW_BUILD)/3_3_spares.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_3_spares.odb
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test flow-ci early
+ci: test flow-ci floorplan-check-fault early
 
 # ----------------------------------------------------------------------------
 # Sign-off: the whole flow to GDS, the command, and the project's own checks
@@ -46,11 +46,16 @@ ci: test flow-ci early
 SIGNOFF_DB   = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_SPEF = $(FLOW_RESULTS)/6_final.spef
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, where a
+# release moves them beyond the record check's 2%.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FLOW_RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	FLOW_DB=$(SIGNOFF_DB) FLOW_SPEF=$(SIGNOFF_SPEF) openroad -no_init -exit -threads 4 scripts/clock/insertion.tcl
 	FLOW_DB=$(SIGNOFF_DB) FLOW_SPEF=$(SIGNOFF_SPEF) openroad -no_init -exit -threads 2 scripts/clock/pulse.tcl
 	$(MAKE) scan-sim xcheck CHECKS_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) east-hold stage-figures
 
 clean:
 	rm -rf build/*

@@ -580,16 +580,17 @@ request, and waits for the acknowledge to fall before it passes the next one.
 11.1 Outline
 ------------
 
-The die is twice as wide as tall, for the row of IF blocks. The core holds the standard cells after scan insertion and
-the eight SRAMs at the starting utilization of 53%, and the die adds a margin of 24 sites (11.52 um) east and west and
-three rows (11.34 um) north and south. With A the core area, mx and my the margins, and H the die height,
-(2H - 2 mx)(H - 2 my) = A gives H = (b + sqrt(b^2 - 8 (4 mx my - A))) / 4 with b = 4 my + 2 mx. The core height is
-rounded up to whole rows of 3.78 um. ``flow/floorplan.tcl`` computes the outline from the synthesized netlist in this
-way, so the outline follows the design until it is frozen.
+The die is twice as wide as tall, for the row of IF blocks. It was derived from the synthesized netlist of the frozen
+RTL: the core holds the standard cells after scan insertion and the eight SRAMs at the starting utilization of 53%, and
+the die adds a margin of 24 sites (11.52 um) east and west and three rows (11.34 um) north and south. With A the core
+area, mx and my the margins, and H the die height, (2H - 2 mx)(H - 2 my) = A gives H = (b + sqrt(b^2 - 8 (4 mx my -
+A))) / 4 with b = 4 my + 2 mx, and the core height is rounded up to whole rows of 3.78 um.
 
 ``LANES`` stays at 2, because eight taps at C = 4 need two lanes, and one lane would give only four. The RTL is frozen
-at commit ee94a32, and the outline below, derived from its synthesis, is frozen with it. From here on an RTL change
-needs a reason from a report, a review or a failing test.
+at commit ee94a32, and the outline below, derived from its synthesis, is frozen with it. ``flow/floorplan.tcl`` takes
+the die as this fixed figure. The spare cells of section 11.5 are added later and must fit inside it, so the outline
+is no longer computed from the cell area. Utilization is reported twice, for the logic cells alone (the 53% start)
+and with the spares.
 
 ==================================  ==========================
 Quantity                            Value
@@ -597,7 +598,7 @@ Quantity                            Value
 logic cells after synthesis         57,300
 standard cells after scan           58,837 (947,498 um2)
 SRAM area                           611,390 um2
-core                                2441.28 x 1209.60 um
+core                                2441.52 x 1209.60 um
 die                                 2464.56 x 1232.28 um
 starting utilization                53%
 ==================================  ==========================
@@ -664,6 +665,48 @@ reserve                                             0.23
 
 ``clk_fwd`` leaves the tree through its own buffer beside the east registers, so that data and clock track. The SRAM
 clock pins are taken from the tree about 0.3 ns ahead of the registers.
+
+11.5 Spare cells
+----------------
+
+Spare cells let a later change of a few registers and a few tens of gates, in any unit, be made on Metal1 to Metal5
+and their vias alone. ``flow/spares.tcl`` adds them after scan insertion and global placement and before the clock
+tree. They are not part of the RTL, are counted apart from the logic cells, and are fixed, so that every later stage
+keeps them. A group holds the cells in this table.
+
+====================  =====================================  =====  =================================================================================
+Kind                  Cell                                   Count  Use
+====================  =====================================  =====  =================================================================================
+``flop0``, ``flop1``  ``sg13g2_dfrbp_1``                     2      a new register, with asynchronous reset and both outputs
+``nand``, ``nor``     ``sg13g2_nand2_1``, ``sg13g2_nor2_1``  1 + 1  any gate, with the inverters
+``inv0``, ``inv1``    ``sg13g2_inv_2``                       2      inversion, or a buffer pair on a long net
+``mux``               ``sg13g2_mux2_1``                      1      a select or a hold-enable on a new register
+``ao``                ``sg13g2_a21oi_1``                     1      an AND-OR term of a next-state function
+``xor``               ``sg13g2_xor2_1``                      1      comparisons, parity and counter bits
+``buf``               ``sg13g2_buf_2``                       1      a driver for a new load
+``dly0``, ``dly1``    ``sg13g2_dlygate4sd3_1``               2      hold delay at an SRAM input or a short path
+``dly2`` to ``dly5``  ``sg13g2_dlygate4sd3_1``               4      only in groups within 80 um of an SRAM pin edge
+``diode``             ``sg13g2_antennanp``                   1      antenna protection of a changed net, since a metal-only change cannot add a diode
+``tielo0`` ...        ``sg13g2_tielo``                       3      the group's own constants, at most 8 inputs each
+``tiehi0``            ``sg13g2_tiehi``                       1      the flops' reset, held inactive
+====================  =====================================  =====  =================================================================================
+
+Every input is tied to the group's own tie cells and every output is left open. A tie cell drives at most eight
+inputs, the kit's fanout limit, and the flow's tie repair runs before the spares exist, so it never splits them.
+Spares other than the flops carry ``dont_touch``, which keeps every repair away from them. A spare flop has its data
+tied low and its reset tied inactive, and its clock pin is joined to its domain's clock net before the tree is built:
+the core clock in general, and the control clock in the groups among the host registers (at least 16 control
+registers in the tile). The tree then gives each spare flop a balanced leaf like any register, and a later change
+moves data nets only. Spare flops are plain ``sg13g2_dfrbp_1``, never scan flops, and stay out of the chains.
+
+The groups lie on a grid of tiles of 200 um over the core, so that every point of a tile is within 141 um of its
+middle. Each tile that holds logic gets one group, placed at the centre of area of its logic, and the densest tiles get
+a second or third until the spares reach 2% of the logic cell area after scan. A group takes two rows (three with the
+extra delay cells), on the nearest legal sites within 60 um of its target that are clear of the SRAMs and their 12 um
+halo, the soft channel blockages, the clock switch with a 30 um margin, and the east output registers around the
+``clk_fwd`` driver with a 20 um margin. The floorplan check in CI holds the result to 1.5% to 2.5% of the logic cell
+area, every logic cell within 150 um of a group, the keep-outs, and spares fixed and out of the chains. The hand-off
+lists each spare by instance, cell, place and, for a flop, clock domain (``mannar_dif.spares.txt``).
 
 12. Test
 ========

@@ -5,7 +5,7 @@
 
 source flow/setup.tcl
 source flow/clock_tree.tcl
-load_stage 3_3_place
+load_stage 3_4_place
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

@@ -45,11 +45,18 @@ if {$fwd_driver eq "NULL" || [llength [$fwd_net getITerms]] > 1 || ![string matc
 # ------------------------------------------------------------------------------
 # Core and die size
 # ------------------------------------------------------------------------------
-# core area = (standard cells after scan + SRAMs) / 0.53
-# die       = core + margins of 3 rows and 24 sites, twice as wide as tall
-#   (2H - 2mx)(H - 2my) = A  gives  H = (b + sqrt(b^2 - 8(4 mx my - A))) / 4,
-#   with b = 4 my + 2 mx
-# The core height is rounded up to whole rows of 3.78 um.
+# The die is a fixed figure, frozen with the RTL at 53% starting utilization of
+# the standard cells after scan and the SRAMs. Spare cells come later and must
+# fit inside it, so the outline is no longer computed from the cell area.
+set die_width   2464.56
+set die_height  1232.28
+set row_height  3.78
+set site_width  0.48
+set margin_x    [expr {24 * $site_width}]
+set margin_y    [expr {3 * $row_height}]
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+
 set cell_area  0.0
 set macro_area 0.0
 set cell_count 0
@@ -63,18 +70,6 @@ foreach instance [$block getInsts] {
         incr cell_count
     }
 }
-set utilization 0.53
-set row_height  3.78
-set site_width  0.48
-set margin_x    [expr {24 * $site_width}]
-set margin_y    [expr {3 * $row_height}]
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set b           [expr {4 * $margin_y + 2 * $margin_x}]
-set die_height  [expr {($b + sqrt($b * $b - 8 * (4 * $margin_x * $margin_y - $core_area))) / 4}]
-set core_height [expr {ceil(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-set die_width   [expr {2 * $die_height}]
-set core_width  [expr {$die_width - 2 * $margin_x}]
 
 set table [open $build_dir/floorplan_area.txt w]
 foreach line [list \
@@ -82,8 +77,6 @@ foreach line [list \
         [format "%-34s %12d" "standard cells after scan" $cell_count] \
         [format "%-34s %12.0f" "standard cell area (um2)" $cell_area] \
         [format "%-34s %12.0f" "SRAM area (um2)" $macro_area] \
-        [format "%-34s %12.2f" "starting utilization" $utilization] \
-        [format "%-34s %12.0f" "core area needed (um2)" $core_area] \
         [format "%-34s %12.2f" "core width (um)" $core_width] \
         [format "%-34s %12.2f" "core height (um)" $core_height] \
         [format "%-34s %12.2f" "core margin, east and west (um)" $margin_x] \

@@ -23,7 +23,8 @@ define flow_stage
 	@$(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -n 40 $(FLOW_BUILD)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan place cts repair route eco final flow-report flow-ci flow-check feeds feeds-check flow-clean
+.PHONY: synth floorplan place cts repair route eco final flow-report stage-figures flow-ci flow-check floorplan-check-fault feeds feeds-check \
+        flow-clean
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -56,9 +57,9 @@ $(FLOW_BUILD)/2_4_pdn.odb: $(FLOW_BUILD)/2_3_pins.odb flow/pdn.tcl
 	$(call flow_stage,2_4_pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
 
 # ------------------------------------------------------------------------------
-# Placement: global, scan stitching, repair and legalization
+# Placement: global, scan stitching, spare cells, repair and legalization
 # ------------------------------------------------------------------------------
-place: $(FLOW_BUILD)/3_3_place.odb
+place: $(FLOW_BUILD)/3_4_place.odb
 
 $(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_4_pdn.odb flow/place.tcl
 	$(call flow_stage,3_1_global,PLACE_STEP=global $(FLOW_OPENROAD) flow/place.tcl)
@@ -66,8 +67,12 @@ $(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_4_pdn.odb flow/place.tcl
 $(FLOW_BUILD)/3_2_scan.odb: $(FLOW_BUILD)/3_1_global.odb flow/scan.tcl
 	$(call flow_stage,3_2_scan,SCAN_STEP=stitch $(FLOW_OPENROAD) flow/scan.tcl)
 
-$(FLOW_BUILD)/3_3_place.odb: $(FLOW_BUILD)/3_2_scan.odb flow/place.tcl
-	$(call flow_stage,3_3_place,PLACE_STEP=detail $(FLOW_OPENROAD) flow/place.tcl)
+$(FLOW_BUILD)/3_3_spares.odb: $(FLOW_BUILD)/3_2_scan.odb flow/spares.tcl
+	$(call flow_stage,3_3_spares,$(FLOW_OPENROAD) flow/spares.tcl)
+	@grep -h "^SPARES [0-9]" $(FLOW_BUILD)/3_3_spares.log
+
+$(FLOW_BUILD)/3_4_place.odb: $(FLOW_BUILD)/3_3_spares.odb flow/place.tcl
+	$(call flow_stage,3_4_place,PLACE_STEP=detail $(FLOW_OPENROAD) flow/place.tcl)
 
 # ------------------------------------------------------------------------------
 # Clock tree and its measurements
@@ -79,7 +84,7 @@ cts: $(FLOW_BUILD)/4_1_cts.odb
 	 grep -hE "^(PASS|FAIL|INSERTION|PHASE)" $(FLOW_BUILD)/4_1_insertion.log $(FLOW_BUILD)/4_1_pulse.log; \
 	 test $$insertion -eq 0 -a $$pulse -eq 0
 
-$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_3_place.odb flow/cts.tcl flow/clock_tree.tcl
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl
 	$(call flow_stage,4_1_cts,$(FLOW_OPENROAD) flow/cts.tcl)
 
 # ------------------------------------------------------------------------------
@@ -151,7 +156,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 # Placement parasitics up to the repaired tree, global routes after, and the
 # extracted SPEF for the final database.
 flow-report:
-	@for stage in 3_3_place:placement 4_1_cts:placement 4_2_repair:placement 5_1_grt:global_routing \
+	@for stage in 3_4_place:placement 4_1_cts:placement 4_2_repair:placement 5_1_grt:global_routing \
 	              5_2_antenna:global_routing; do \
 	   database=$(FLOW_BUILD)/$${stage%%:*}.odb; \
 	   test -f $$database || continue; \
@@ -160,14 +165,31 @@ flow-report:
 	@test ! -f $(FLOW_RESULTS)/6_final.odb || FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_PARASITICS=$(FLOW_RESULTS)/6_final.spef \
 	   $(FLOW_OPENROAD) flow/report.tcl 2>&1 | grep "^REPORT" | tee -a $(FLOW_BUILD)/report.txt
 
-# ------------------------------------------------------------------------------
-# Continuous integration: through global placement, then the floorplan check
-# ------------------------------------------------------------------------------
-flow-ci: $(FLOW_BUILD)/3_2_scan.odb flow-check feeds-check
+# Machine and stage figures for a run record, to compare rebuilds stage by stage
+stage-figures:
+	python3 scripts/runs/stage_figures.py --build $(FLOW_BUILD)
 
-flow-check: $(FLOW_BUILD)/3_2_scan.odb
-	$(call flow_stage,3_check,FLOW_DB=$(FLOW_BUILD)/3_2_scan.odb $(FLOW_OPENROAD) scripts/flow_check/check_floorplan.tcl)
+# ------------------------------------------------------------------------------
+# Continuous integration: through global placement and the spare cells, then
+# the floorplan check
+# ------------------------------------------------------------------------------
+flow-ci: $(FLOW_BUILD)/3_3_spares.odb flow-check feeds-check
+
+flow-check: $(FLOW_BUILD)/3_3_spares.odb
+	$(call flow_stage,3_check,FLOW_DB=$(FLOW_BUILD)/3_3_spares.odb $(FLOW_OPENROAD) scripts/flow_check/check_floorplan.tcl)
 	@grep -E "^(PASS|FAIL)" $(FLOW_BUILD)/3_check.log
+
+# Seen to fail: one spare inverter moved beside the clock switch must fail the
+# keep-out target.
+FLOORPLAN_FAULT = $(FLOW_BUILD)/floorplan_fault
+
+floorplan-check-fault: $(FLOW_BUILD)/3_3_spares.odb
+	@mkdir -p $(FLOORPLAN_FAULT)
+	FLOW_DB=$< FAULT_DB=$(FLOORPLAN_FAULT)/spare_at_switch.odb openroad -no_init -exit \
+	    tests/cases/floorplan_check/spare_at_switch.tcl > $(FLOORPLAN_FAULT)/plant.log 2>&1
+	@FLOW_DB=$(FLOORPLAN_FAULT)/spare_at_switch.odb $(FLOW_OPENROAD) scripts/flow_check/check_floorplan.tcl \
+	    > $(FLOORPLAN_FAULT)/check.log 2>&1; status=$$?; grep -E "^FAIL" $(FLOORPLAN_FAULT)/check.log; \
+	 test $$status -ne 0 && grep -q "^FAIL spare_keep_outs:" $(FLOORPLAN_FAULT)/check.log
 
 # The sign-off configuration includes the supply feed points, which follow the
 # power grid. The committed file must match the grid that the floorplan built.
@@ -209,6 +231,8 @@ handoff: $(FLOW_RESULTS)/6_final.gds
 	@grep -h "^SDC" $(FLOW_BUILD)/7_sdc.log
 	$(call flow_stage,7_handoff,$(HANDOFF_ENV) openroad -no_init -exit -threads 4 flow/handoff.tcl)
 	$(call flow_stage,7_lef_obs,LEF_FILE=$(HANDOFF_OUT)/mannar_dif.lef openroad -no_init -exit -threads 1 scripts/handoff/lef_obs.tcl)
+	$(call flow_stage,7_lef_antenna,LEF_FILE=$(HANDOFF_OUT)/mannar_dif.lef $(HANDOFF_ENV) openroad -no_init -exit -threads 1 scripts/handoff/lef_antenna.tcl)
+	@grep -h "^LEF ANTENNA written" $(FLOW_BUILD)/7_lef_antenna.log
 	@LEF_FILE=$(HANDOFF_OUT)/mannar_dif.lef HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
 	    openroad -no_init -exit -threads 2 scripts/handoff/check_lef.tcl > $(FLOW_BUILD)/7_lef_check.log 2>&1; \
 	 status=$$?; grep -hE "^(PASS|FAIL|LEF)" $(FLOW_BUILD)/7_lef_check.log; exit $$status
@@ -225,6 +249,9 @@ handoff: $(FLOW_RESULTS)/6_final.gds
 	 status=$$?; grep -hE "^(PASS|FAIL|PATH|[0-9]+ passed)" $(FLOW_BUILD)/7_check_sdc.log; exit $$status
 	python3 scripts/handoff/east_window.py --views $(HANDOFF_OUT) --load $(EAST_WINDOW_LOAD) \
 	    --limits $(EAST_WINDOW_LIMITS) --out $(HANDOFF_OUT)/east_window.rst.inc
+	@HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb SPARE_MAP=$(HANDOFF_OUT)/mannar_dif.spares.txt \
+	    openroad -no_init -exit -threads 1 scripts/handoff/spare_map.tcl > $(FLOW_BUILD)/7_spare_map.log 2>&1; \
+	 status=$$?; grep -hE "^(PASS|FAIL|SPARES|UTILIZATION)" $(FLOW_BUILD)/7_spare_map.log; exit $$status
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_OUT)/mannar_dif.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_OUT)/mannar_dif.v
 	cp $(FLOW_BUILD)/scan_chains.txt $(HANDOFF_OUT)/mannar_dif.scan_chains.txt

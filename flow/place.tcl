@@ -83,7 +83,7 @@ if {$step eq "global"} {
 # Repair and detailed placement
 # ==============================================================================
 if {$step eq "detail"} {
-    load_stage 3_2_scan
+    load_stage 3_3_spares
     routing_layers
     estimate_parasitics -placement
 
@@ -174,5 +174,5 @@ if {$step eq "detail"} {
     report_worst_slack -max
     report_tns -max
     report_checks -path_delay max -group_path_count 5 -format end -corner slow
-    save_stage 3_3_place
+    save_stage 3_4_place
 }

@@ -50,6 +50,14 @@ foreach bterm [$block getBTerms] {
     }
 }
 global_connect
+
+# Setup repair on global routes removed one of these as a buffer in run 014,
+# so every later repair must keep them.
+foreach instance [$block getInsts] {
+    if {[string match east_hold_* [$instance getName]]} {
+        $instance setDoNotTouch 1
+    }
+}
 puts "REPAIR east hold: $delays delay cells"
 
 # ------------------------------------------------------------------------------

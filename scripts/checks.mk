@@ -5,7 +5,7 @@
 
 CHECKS_BUILD   ?= build/checks
 CHECKS_FINAL   ?= build/flow/results/6_final.v
-CHECKS_DB      ?= build/flow/3_3_place.odb
+CHECKS_DB      ?= build/flow/3_4_place.odb
 CHECKS_PLACED   = $(CHECKS_BUILD)/$(basename $(notdir $(CHECKS_DB))).v
 CHECKS_NETLIST ?= $(if $(wildcard $(CHECKS_FINAL)),$(CHECKS_FINAL),$(CHECKS_PLACED))
 CHECKS_CHAINS  ?= build/flow/scan_chains.txt
@@ -17,7 +17,8 @@ CHECKS_FAULT_FLOP  ?= 500
 CHECKS_FAULT_PORT  ?= s_axil_rdata[0]
 CHECKS_FAULT_GROUP ?= s_axil_read
 
-.PHONY: checks-netlist scan-sim xcheck xcheck-rtl scan-sim-fault xcheck-fault unit-size lef-check lef-check-cases
+.PHONY: checks-netlist scan-sim xcheck xcheck-rtl scan-sim-fault xcheck-fault unit-size lef-check lef-check-cases \
+        east-hold east-hold-fault
 
 # ------------------------------------------------------------------------------
 # Netlist of the placed database
@@ -65,6 +66,15 @@ unit-size:
 	    --build $(SIZE_BUILD)
 
 # ------------------------------------------------------------------------------
+# Hold at the east outputs
+# ------------------------------------------------------------------------------
+# Read from the sign-off's own timing tables at the fast corner
+EAST_HOLD_SIGNOFF ?= build/signoff/mannar_dif
+
+east-hold:
+	python3 scripts/timing/east_hold.py --signoff $(EAST_HOLD_SIGNOFF)
+
+# ------------------------------------------------------------------------------
 # Seen to fail
 # ------------------------------------------------------------------------------
 # Each target passes only when the check fails on its bad input, and on the
@@ -103,7 +113,10 @@ LEF_CHECK_DB    ?= $(FLOW_RESULTS)/6_final.odb
 LEF_CHECK_BUILD ?= $(CHECKS_BUILD)/lef_check
 
 # Case, the item it must fail and a word of that FAIL line
-LEF_CHECK_CASES  = pin_moved:pin_shapes:clk_a pin_renamed:pin_set:clk_bb obs_gap:obs_cover_Metal3:open
+LEF_CHECK_CASES  = pin_moved:pin_shapes:clk_a pin_renamed:pin_set:clk_bb obs_gap:obs_cover_Metal3:open \
+                   gate_changed:antenna_gate:test_mode metal_dropped:antenna_metal:irq \
+                   gate_on_output:antenna_gate:vid_valid diode_dropped:antenna_diff:scan_en \
+                   cut_moved:antenna_cut:clk_fwd
 
 lef-check:
 	LEF_FILE=$(LEF_CHECK_LEF) HANDOFF_DB=$(LEF_CHECK_DB) openroad -no_init -exit -threads 2 scripts/handoff/check_lef.tcl
@@ -167,7 +180,8 @@ switch-report-fault:
 # Layout picture of the final database
 # ------------------------------------------------------------------------------
 # The database is not a prerequisite, so that the picture never starts the
-# flow. Qt needs its offscreen platform for the text.
+# flow. Qt needs its offscreen platform for the text. A placed database has no
+# routing to draw, so give it with an empty PICTURE_DENSITY.
 .PHONY: picture
 
 PICTURE_DB      ?= $(FLOW_RESULTS)/6_final.odb
@@ -181,7 +195,7 @@ picture:
 	    $(PICTURE_DB) $(PICTURE_BUILD)/layout.json
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/picture/layout_png.py \
 	    -rd summary_path=$(PICTURE_BUILD)/layout.json -rd png_path=$(PICTURE_PNG) \
-	    -rd density_path=$(PICTURE_DENSITY)
+	    $(if $(PICTURE_DENSITY),-rd density_path=$(PICTURE_DENSITY))
 
 # ------------------------------------------------------------------------------
 # East window of the timing views
@@ -227,3 +241,17 @@ east-window-fault:
 	        echo "FAIL east-window-fault: $$fault was not refused as expected, see $$log"; exit 1; \
 	    fi; \
 	done
+
+# The general mode's table without the hold row of vid_user[1]
+east-hold-fault:
+	@rm -rf $(CHECKS_FAULT)/east_hold
+	@for mode in cellular general; do \
+	    for table in $(EAST_HOLD_SIGNOFF)/timing/$$mode/fast_*/sta.tsv; do \
+	        corner=$$(basename $$(dirname $$table)); mkdir -p $(CHECKS_FAULT)/east_hold/timing/$$mode/$$corner; \
+	        if [ $$mode = general ]; then sed -f tests/cases/east_hold/missing_port.sed $$table; else cat $$table; fi \
+	            > $(CHECKS_FAULT)/east_hold/timing/$$mode/$$corner/sta.tsv; \
+	    done; \
+	done
+	@python3 scripts/timing/east_hold.py --signoff $(CHECKS_FAULT)/east_hold > $(CHECKS_FAULT)/east_hold.txt; \
+	status=$$?; grep "^FAIL" $(CHECKS_FAULT)/east_hold.txt; \
+	test $$status -ne 0 && grep -q "^FAIL east_hold: general: no hold figure for vid_user\[1\]" $(CHECKS_FAULT)/east_hold.txt

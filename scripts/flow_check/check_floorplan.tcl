@@ -3,7 +3,7 @@
 # Placed design against the floorplan and scan targets
 # ==============================================================================
 
-# Usage: FLOW_DB=build/flow/3_2_scan.odb openroad -no_init -exit check_floorplan.tcl
+# Usage: FLOW_DB=build/flow/3_3_spares.odb openroad -no_init -exit check_floorplan.tcl
 # Prints one PASS or FAIL line per target and exits with 1 on any FAIL. A
 # target that finds nothing to measure fails.
 
@@ -40,23 +40,32 @@ set die_height [microns [$die dy]]
 verdict outline [expr {$die_height > 0 && abs($die_width / $die_height - 2.0) < 0.01}] \
     [format "die %.2f x %.2f um" $die_width $die_height]
 
+# Spare cells are counted apart from the logic: the 53% start holds for the
+# logic cells alone, and the spares come on top.
 set cell_area  0.0
+set spare_area 0.0
 set macro_area 0.0
 set macros {}
+set spares {}
 foreach instance [$block getInsts] {
     set master [$instance getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $instance
+    } elseif {[string match spare_g* [$instance getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        lappend spares $instance
     } elseif {![$master isFiller]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set with_spares [expr {($cell_area + $spare_area + $macro_area) / $core_area}]
 verdict utilization [expr {abs($utilization - 0.53) <= 0.03}] \
-    [format "%.1f%% of the core (start 53%%, within 3 points)" [expr {100 * $utilization}]]
+    [format "logic cells and SRAMs %.1f%% of the core (start 53%%, within 3 points), %.1f%% with the spares" \
+         [expr {100 * $utilization}] [expr {100 * $with_spares}]]
 
 # ------------------------------------------------------------------------------
 # SRAMs: count, orientation, position, grid and overlap
@@ -278,6 +287,100 @@ foreach instance [$block getInsts] {
     }
 }
 verdict chain_coverage [expr {[llength $chained] > 0 && $loose == 0}] "[llength $chained] flops in chains, $loose scan flops outside"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Groups take 1.5% to 2.5% of the logic cell area, every logic cell has a
+# group within 150 um, and none lies at the clock switch or among the east
+# registers. Spares are fixed, spare flops are plain flops on the core or
+# control clock, and no spare is in a chain.
+set groups {}
+foreach instance $spares {
+    regexp {^(spare_g[0-9]+)_} [$instance getName] -> group
+    set box [$instance getBBox]
+    dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}]
+verdict spare_area [expr {$share >= 1.5 && $share <= 2.5}] \
+    [format "%d groups, %d cells, %.0f um2, %.2f%% of the logic cell area" [dict size $groups] [llength $spares] $spare_area $share]
+
+set centres {}
+dict for {group points} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    lappend centres [list $x $y]
+}
+set farthest 0.0
+set farthest_cell ""
+foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match spare_g* [$instance getName]]} continue
+    lassign [$instance getLocation] x y
+    set nearest ""
+    foreach centre $centres {
+        set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest ne "" && $nearest > $farthest} {
+        set farthest $nearest
+        set farthest_cell [$instance getName]
+    }
+}
+verdict spare_reach [expr {[llength $centres] > 0 && [microns $farthest] <= 150.0}] \
+    [format "farthest logic cell %.0f um from a group (%s), limit 150 um" [microns $farthest] $farthest_cell]
+
+# Keep-outs: the switch's registers and the east output registers, as the
+# registers on the raw sample clocks and those behind vid_*
+set guarded {}
+foreach instance [$block getInsts] {
+    if {[string match u_clock_switch?* [$instance getName]] && ![string match *u_ctrl_* [$instance getName]]} {
+        lappend guarded $instance
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {![string match vid_* [$bterm getName]]} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [[$driver getInst] findITerm CLK] eq "NULL"} {
+        set input [[$driver getInst] findITerm A]
+        set driver [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
+    }
+    if {$driver ne "NULL"} {
+        lappend guarded [$driver getInst]
+    }
+}
+set intruders {}
+set guard [expr {round(20.0 * $dbu)}]
+foreach instance $spares {
+    set s [$instance getBBox]
+    foreach other $guarded {
+        set g [$other getBBox]
+        if {[$s xMin] < [$g xMax] + $guard && [$s xMax] > [$g xMin] - $guard && \
+            [$s yMin] < [$g yMax] + $guard && [$s yMax] > [$g yMin] - $guard} {
+            lappend intruders [$instance getName]
+            break
+        }
+    }
+}
+verdict spare_keep_outs [expr {[llength $guarded] > 0 && ![llength $intruders]}] \
+    "[llength $intruders] spares within 20 um of the [llength $guarded] switch and east registers[expr {[llength $intruders] ? ": [lrange $intruders 0 3]" : ""}]"
+
+set loose_spares {}
+set clock_nets [dict create]
+foreach instance $spares {
+    set master [[$instance getMaster] getName]
+    if {![$instance isFixed] || [string match sg13g2_sdf* $master] || [$instance getName] in $chained} {
+        lappend loose_spares [$instance getName]
+    }
+    if {[$instance findITerm CLK] ne "NULL"} {
+        set net [[$instance findITerm CLK] getNet]
+        dict incr clock_nets [expr {$net eq "NULL" ? "none" : [$net getName]}]
+    }
+}
+verdict spare_cells [expr {[llength $spares] > 0 && ![llength $loose_spares] && ![dict exists $clock_nets none]}] \
+    "[llength $loose_spares] spares not fixed, scan or chained; flop clocks: $clock_nets"
 
 # ------------------------------------------------------------------------------
 # Routing and supply layers

@@ -1,0 +1,103 @@
+# ==============================================================================
+# spare_map.tcl
+# Spare cell map and utilization of the final layout
+# ==============================================================================
+
+# Usage: HANDOFF_DB=build/flow/results/6_final.odb SPARE_MAP=mannar_dif.spares.txt
+#        openroad -no_init -exit scripts/handoff/spare_map.tcl
+# Exits with 1 when the database holds no spare or a spare flop's clock does
+# not trace back to the clock switch.
+
+read_db $::env(HANDOFF_DB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    global dbu
+    expr {$value / double($dbu)}
+}
+
+# ------------------------------------------------------------------------------
+# Clock domain of a spare flop
+# ------------------------------------------------------------------------------
+# The tree is inverters and buffers from the switch's output NAND of each
+# domain, so the clock pin is traced back through single-input stages.
+proc clock_domain {instance} {
+    set net [[$instance findITerm CLK] getNet]
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set source [$driver getInst]
+        switch -glob -- [$source getName] {
+            u_clock_switch?u_core_nand { return core }
+            u_clock_switch?u_ctrl_nand { return control }
+        }
+        set input [$source findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# ------------------------------------------------------------------------------
+# Map
+# ------------------------------------------------------------------------------
+set cell_area  0.0
+set spare_area 0.0
+set macro_area 0.0
+set spares {}
+foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match spare_g* [$instance getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        lappend spares $instance
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {![llength $spares]} {
+    puts "FAIL spare_map: no spare cell in $::env(HANDOFF_DB)"
+    exit 1
+}
+
+set map [open $::env(SPARE_MAP) w]
+puts $map "# Spare cells of mannar_dif, written by scripts/handoff/spare_map.tcl from [file tail $::env(HANDOFF_DB)]"
+puts $map "# Place is the lower-left corner in um; domain is the clock of a flop."
+puts $map [format "%-24s %-22s %10s %10s %-6s %s" "# instance" "cell" "x" "y" "orient" "domain"]
+set unclocked {}
+set flops [dict create]
+foreach instance [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $spares] {
+    lassign [$instance getLocation] x y
+    set domain "-"
+    if {[$instance findITerm CLK] ne "NULL"} {
+        set domain [clock_domain $instance]
+        if {$domain eq ""} {
+            lappend unclocked [$instance getName]
+            set domain "none"
+        }
+        dict incr flops $domain
+    }
+    puts $map [format "%-24s %-22s %10.2f %10.2f %-6s %s" [$instance getName] [[$instance getMaster] getName] \
+                   [microns $x] [microns $y] [$instance getOrient] $domain]
+}
+close $map
+
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+puts [format "SPARES %d cells, %.0f um2, %.2f%% of the %.0f um2 of logic cells; flops by domain: %s" \
+          [llength $spares] $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area $flops]
+puts [format "UTILIZATION logic cells and SRAMs %.1f%% of the core, %.1f%% with the spares" \
+          [expr {100 * ($cell_area + $macro_area) / $core_area}] \
+          [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_area}]]
+if {[llength $unclocked]} {
+    puts "FAIL spare_map: [llength $unclocked] spare flops without a traced clock: [lrange $unclocked 0 4]"
+    exit 1
+}
+puts "PASS spare_map: [llength $spares] spares written to $::env(SPARE_MAP)"
