@@ -25,7 +25,11 @@ if {[info exists ::env(LEF_LOAD)]} {
     read_lef $::env(LEF_LOAD)
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {
-            puts "LEF LOADED [$master getName] [llength [$master getMTerms]] [llength [$master getObstructions]]"
+            set models [llength [lmap mterm [$master getMTerms] {
+                if {![$mterm hasDefaultAntennaModel]} continue
+                set mterm
+            }]]
+            puts "LEF LOADED [$master getName] [llength [$master getMTerms]] [llength [$master getObstructions]] $models"
         }
     }
     exit 0
@@ -80,8 +84,9 @@ foreach file [list $lef_file $database $tech_lef] {
 # ------------------------------------------------------------------------------
 # LEF text
 # ------------------------------------------------------------------------------
-# Read are the statements that write_abstract_lef writes, plus ORIGIN. VERSION
-# and DIVIDERCHAR are read and not checked. Any other statement is unread.
+# Read are the statements that write_abstract_lef writes, plus ORIGIN and the
+# pin antenna statements that lef_antenna.tcl writes. VERSION and DIVIDERCHAR
+# are read and not checked. Any other statement is unread.
 set input [open $lef_file]
 set lines [split [read $input] \n]
 close $input
@@ -141,6 +146,7 @@ foreach line $lines {
                 set direction($pin) ""
                 set use($pin) ""
                 set shapes($pin) {}
+                set antenna($pin) {}
                 set context pin
             } elseif {$text eq "OBS"} {
                 set layer ""
@@ -156,6 +162,13 @@ foreach line $lines {
                 set direction($pin) $value
             } elseif {[regexp {^USE (\S+) ;$} $text -> value]} {
                 set use($pin) $value
+            } elseif {[regexp "^ANTENNAPARTIAL(METAL|CUT)AREA ($real) LAYER (\\S+) ;\$" $text -> kind value layer]} {
+                lappend antenna($pin) [list [string tolower $kind] $layer $value]
+            } elseif {[regexp "^ANTENNADIFFAREA ($real) ;\$" $text -> value]} {
+                lappend antenna($pin) [list diff "" $value]
+            } elseif {$text eq "ANTENNAMODEL OXIDE1 ;"} {
+            } elseif {[regexp "^ANTENNAGATEAREA ($real) ;\$" $text -> value]} {
+                lappend antenna($pin) [list gate "" $value]
             } elseif {$text eq "PORT"} {
                 set layer ""
                 set context port
@@ -242,10 +255,14 @@ set log [split $log \n]
 set start [lsearch -exact $log "LEF LOAD start"]
 set complaints [lsort -unique [lsearch -all -inline -regexp [lrange $log $start end] {WARNING|ERROR|Error}]]
 set loaded [lrange [lsearch -inline -regexp $log {^LEF LOADED }] 2 end]
-set expected [list [lindex $macros 0] [llength $pins] [llength $obstruction]]
+set gate_pins [llength [lmap pin $pins {
+    if {[lsearch -index 0 $antenna($pin) gate] < 0} continue
+    set pin
+}]]
+set expected [list [lindex $macros 0] [llength $pins] [llength $obstruction] $gate_pins]
 verdict lef_load [expr {!$error && $start >= 0 && ![llength $complaints] && $loaded eq $expected}] \
     [expr {[llength $complaints] ? [some $complaints] : $error || $start < 0 ? "reader stopped: [lindex $log end]"
-           : "macro, pins and obstructions read: [join $loaded { }] (text: [join $expected { }])"}]
+           : "macro, pins, obstructions and gate-area pins read: [join $loaded { }] (text: [join $expected { }])"}]
 
 # ------------------------------------------------------------------------------
 # Macro
@@ -481,6 +498,291 @@ foreach kind {signal supply} {
     verdict obs_clear_${kind}_pins [expr {$total > 0 && ![llength $names]}] \
         [expr {[llength $names] ? "obstructions overlap [llength $names] of $total $kind pins: [some $names]"
                : "no obstruction overlaps any of $total $kind pins"}]
+}
+
+# ------------------------------------------------------------------------------
+# Antenna figures
+# ------------------------------------------------------------------------------
+# The figures of each signal pin are taken again from the database and from
+# the cell and SRAM LEFs. An input must carry the OXIDE1 gate area of the cell
+# pins on its net, zero included, and an output none. The diffusion area of
+# those cell pins is required on an output and on an input that has any. Each
+# routing and cut layer on which the net or the pin has shapes must carry the
+# area of their union, and no other layer may carry one. Supply pins carry no
+# figures.
+# The LEF gives areas to 0.0001 um2, so a figure may differ from the database
+# by half of that.
+set tolerance 0.00005
+
+set cell_gate {}
+set cell_diffusion {}
+set cell_masters {}
+set cell_files {}
+
+# Largest gate and diffusion entry of each master pin, as one pin may list the
+# same devices on several layers
+proc read_cell_lef {file} {
+    global cell_gate cell_diffusion cell_masters cell_files
+    set input [open $file]
+    set text [read $input]
+    close $input
+    lappend cell_files [file tail $file]
+    set macro ""
+    set pin ""
+    set oxide OXIDE1
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {[regexp {^MACRO (\S+)} $line -> macro]} {
+            dict set cell_masters $macro $file
+            set pin ""
+        } elseif {[regexp {^PIN (\S+)} $line -> pin]} {
+            set oxide OXIDE1
+        } elseif {[regexp {^ANTENNAMODEL (\S+)} $line -> oxide]} {
+        } elseif {$pin ne "" && [regexp {^ANTENNA(GATE|DIFF)AREA ([0-9.eE+-]+)} $line -> kind value]} {
+            if {$kind eq "GATE" && $oxide ne "OXIDE1"} continue
+            set table [expr {$kind eq "GATE" ? "cell_gate" : "cell_diffusion"}]
+            if {![dict exists [set $table] $macro/$pin] || $value > [dict get [set $table] $macro/$pin]} {
+                dict set $table $macro/$pin $value
+            }
+        }
+    }
+}
+
+proc cell_area {table master pin} {
+    global cell_masters sram_lef_dir
+    upvar #0 $table areas
+    if {![dict exists $cell_masters $master]} {
+        if {![file readable $sram_lef_dir/$master.lef]} {
+            error "no LEF for master $master"
+        }
+        read_cell_lef $sram_lef_dir/$master.lef
+    }
+    expr {[dict exists $areas $master/$pin] ? [dict get $areas $master/$pin] : 0.0}
+}
+
+set metal_layers {}
+set cut_layers {}
+set layer_names {}
+foreach layer [$tech getLayers] {
+    dict set layer_names [$layer getId] [$layer getName]
+    switch [$layer getType] {
+        ROUTING { lappend metal_layers [$layer getName] }
+        CUT     { lappend cut_layers [$layer getName] }
+    }
+}
+
+set wire_paths [odb::dbWirePathItr]
+set wire_path  [odb::dbWirePath]
+set wire_shape [odb::dbWirePathShape]
+
+# Layer and rectangle of the pin's shapes and of its net's wires, vias and
+# patches. The path iterator does not return the router's patches, which are
+# taken from the opcodes PATH, X, Y and RECT with its three operands.
+proc net_rects {bterm} {
+    global layer_names wire_paths wire_path wire_shape
+    set net [$bterm getNet]
+    set rects {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box isVia]} {
+                error "via among the pin shapes"
+            }
+            lappend rects [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {[llength [$net getSWires]]} {
+        error "special wiring on net [$net getName]"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $rects
+    }
+
+    $wire_paths begin $wire
+    while {[$wire_paths getNextPath $wire_path]} {
+        while {[$wire_paths getNextShape $wire_shape]} {
+            set shape [$wire_shape cget -shape]
+            if {![$shape isVia]} {
+                lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+            set y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+            foreach box [$via getBoxes] {
+                lappend rects [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                   [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        }
+    }
+
+    set count [$wire length]
+    for {set i 0} {$i < $count} {incr i} {
+        if {([$wire getOpcode $i] & 0x1f) != 14} continue
+        set codes [lmap k {-3 -2 -1 1 2 3} {
+            expr {$i + $k >= 0 && $i + $k < $count ? [$wire getOpcode [expr {$i + $k}]] & 0x1f : -1}
+        }]
+        if {$codes ne {0 4 5 11 11 11}} {
+            error "patch at opcode $i of net [$net getName] follows opcodes [lrange $codes 0 2]"
+        }
+        set layer [dict get $layer_names [$wire getData [expr {$i - 3}]]]
+        set x [$wire getData [expr {$i - 2}]]
+        set y [$wire getData [expr {$i - 1}]]
+        lassign [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}] x1 y1 x2 y2
+        lappend rects [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+    return $rects
+}
+
+# Area of a union of rectangles in um2: each rectangle adds what the earlier
+# ones leave uncovered
+proc union_area {rects} {
+    global dbu
+    set area 0
+    set earlier {}
+    foreach rect $rects {
+        set pieces [list $rect]
+        foreach other $earlier {
+            set pieces [subtract $pieces $other]
+        }
+        foreach piece $pieces {
+            lassign $piece x1 y1 x2 y2
+            incr area [expr {($x2 - $x1) * ($y2 - $y1)}]
+        }
+        lappend earlier $rect
+    }
+    expr {$area / double($dbu) / $dbu}
+}
+
+# Figures the database gives a signal pin, keyed by kind and layer
+proc pin_figures {bterm} {
+    global metal_layers cut_layers
+    set gate 0.0
+    set diffusion 0.0
+    foreach iterm [[$bterm getNet] getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        set gate [expr {$gate + [cell_area cell_gate $master $pin]}]
+        set diffusion [expr {$diffusion + [cell_area cell_diffusion $master $pin]}]
+    }
+    set figures {}
+    if {[$bterm getIoType] eq "INPUT" || $gate > 0} {
+        dict set figures [list gate ""] $gate
+    }
+    if {[$bterm getIoType] eq "OUTPUT" || $diffusion > 0} {
+        dict set figures [list diff ""] $diffusion
+    }
+    set by_layer {}
+    foreach rect [net_rects $bterm] {
+        dict lappend by_layer [lindex $rect 0] [lrange $rect 1 4]
+    }
+    dict for {layer rects} $by_layer {
+        if {$layer in $metal_layers} {
+            dict set figures [list metal $layer] [union_area $rects]
+        } elseif {$layer in $cut_layers} {
+            dict set figures [list cut $layer] [union_area $rects]
+        } else {
+            error "shapes on layer $layer"
+        }
+    }
+    return $figures
+}
+
+set sram_lef_dir ""
+set unmeasured {}
+foreach variable {FLOW_HOME PDK_ROOT} {
+    if {![info exists ::env($variable)]} {
+        lappend unmeasured "$variable not set"
+    }
+}
+if {![llength $unmeasured]} {
+    set sram_lef_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+    if {[catch {read_cell_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef} message]} {
+        lappend unmeasured $message
+    }
+}
+
+foreach kind {gate diff metal cut} {
+    set agree($kind) 0
+    set figure_count($kind) 0
+    foreach problem {missing wrong forbidden extra repeated} {
+        set antenna_faults($kind,$problem) {}
+    }
+}
+set ready [expr {![llength $unmeasured]}]
+set signal_pins 0
+set measured 0
+dict for {key bterm} $terminals {
+    if {!$ready || ![dict exists $lef_pins $key]} continue
+    set pin [dict get $lef_pins $key]
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+
+    set expected {}
+    if {!$supply} {
+        incr signal_pins
+        if {[catch {pin_figures $bterm} expected]} {
+            lappend unmeasured "$key: $expected"
+            continue
+        }
+        incr measured
+    }
+    set written {}
+    foreach figure $antenna($pin) {
+        dict lappend written [lrange $figure 0 1] [lindex $figure 2]
+    }
+
+    set failed {}
+    foreach figure [lsort -unique [concat [dict keys $expected] [dict keys $written]]] {
+        lassign $figure kind layer
+        set label [string trimright "$key $layer"]
+        set values [expr {[dict exists $written $figure] ? [dict get $written $figure] : {}}]
+        set value [expr {[dict exists $expected $figure] ? [dict get $expected $figure] : ""}]
+        if {$supply || ($kind eq "gate" && $output)} {
+            if {$value ne ""} {
+                lappend antenna_faults($kind,forbidden) "$label reaches [format %.4f $value] um2 of gate"
+            } else {
+                lappend antenna_faults($kind,forbidden) "$label [join $values /]"
+            }
+        } elseif {[llength $values] > 1} {
+            lappend antenna_faults($kind,repeated) "$label [join $values /]"
+        } elseif {![llength $values]} {
+            lappend antenna_faults($kind,missing) "$label [format %.4f $value]"
+        } elseif {$value eq ""} {
+            lappend antenna_faults($kind,extra) "$label [lindex $values 0]"
+        } elseif {abs([lindex $values 0] - $value) > $tolerance + 1e-9} {
+            lappend antenna_faults($kind,wrong) "$label [lindex $values 0]/[format %.4f $value]"
+        } else {
+            incr figure_count($kind)
+            continue
+        }
+        dict set failed $kind 1
+    }
+    if {!$supply} {
+        foreach kind {gate diff metal cut} {
+            if {![dict exists $failed $kind]} {
+                incr agree($kind)
+            }
+        }
+    }
+}
+
+set sources [expr {[llength $cell_files] ? ", cell areas from [join $cell_files {, }]" : ""}]
+verdict antenna_sources [expr {![llength $unmeasured] && $measured > 0}] \
+    "$measured of $signal_pins signal nets measured$sources[listed "not measured" $unmeasured]"
+
+foreach kind {gate diff metal cut} title {"gate area" "diffusion area" "partial metal area" "partial cut area"} {
+    set problems {}
+    foreach problem {missing wrong forbidden extra repeated} label {
+        missing "wrong (LEF/database)" "forbidden" "without area in the database" repeated
+    } {
+        append problems [listed $label $antenna_faults($kind,$problem)]
+    }
+    verdict antenna_$kind [expr {$problems eq "" && ![llength $unmeasured]}] \
+        "$agree($kind) of $signal_pins signal pins agree, $figure_count($kind) $title figures$problems"
 }
 
 finish
