@@ -598,7 +598,7 @@ Quantity                            Value
 logic cells after synthesis         57,300
 standard cells after scan           58,837 (947,498 um2)
 SRAM area                           611,390 um2
-core                                2441.52 x 1209.60 um
+core                                2441.28 x 1209.60 um
 die                                 2464.56 x 1232.28 um
 starting utilization                53%
 ==================================  ==========================

@@ -34,9 +34,11 @@ if not os.path.isfile(summary_path):
     fail("missing layout summary " + summary_path)
 with open(summary_path) as stream:
     summary = json.load(stream)
-for key in ("die", "core", "bin", "srams", "ports", "cell_density", "wire_density", "wire_layers"):
+for key in ("die", "core", "bin", "srams", "ports", "cell_density"):
     if not summary.get(key):
         fail("no %s in %s" % (key, summary_path))
+if "spare_groups" not in summary:
+    fail("no spare_groups in %s, which an older layout_summary.py wrote" % summary_path)
 
 die = summary["die"]
 core = summary["core"]
@@ -136,6 +138,11 @@ CELL_TONE = "#5d7ba6"
 WIRE_TONE = "#6e6e6e"
 INK = "#262626"
 GREY_INK = "#555555"
+#                  outline    hollow fill
+SPARE_CLOCKS = {
+    "core":    ("#1c2a33", "#ffffff"),
+    "control": ("#00897b", "#bfe8e2"),
+}
 
 
 def colour(text, alpha=255):
@@ -266,6 +273,13 @@ def srams(painter, panel, band):
         painter.drawRect(pya.QRectF(panel.x(pins[0]), y, (pins[2] - pins[0]) * panel.scale, band))
 
 
+def spare_mark(painter, rect, clock, sram_edge):
+    outline, fill = SPARE_CLOCKS[clock]
+    painter.setPen(pen(outline, 2 if clock == "control" else 1.5))
+    painter.setBrush(pya.QBrush(colour(outline if sram_edge else fill)))
+    painter.drawRect(rect)
+
+
 # ----------------------------------------------------------------------------
 # Floorplan picture
 # ----------------------------------------------------------------------------
@@ -278,14 +292,29 @@ GAP = 34
 LABEL = 16
 LIGHT = 0.6
 BAND = 5
+ROW = 26
+MARK_WIDTH = 12
+MARK_HEIGHT = 8
 
+groups = summary["spare_groups"]
+legend_rows = 2 if groups else 1
 panel = Panel(SIDE, TOP, WIDTH - 2 * SIDE)
-image_height = int(round(TOP + panel.height + BOTTOM))
+image_height = int(round(TOP + panel.height + BOTTOM + ROW * (legend_rows - 1)))
 image, painter = start(WIDTH, image_height)
 
 density(painter, panel, summary["cell_density"], CELL_TONE, 1.0, LIGHT)
 outlines(painter, panel, 2)
 srams(painter, panel, BAND)
+
+# Spare groups
+# A group is a few um tall, so its mark is widened to a readable size about
+# the middle of its bounding box.
+for group in groups:
+    x0, y0, x1, y1 = group["box"]
+    width = max((x1 - x0) * panel.scale, MARK_WIDTH)
+    height = max((y1 - y0) * panel.scale, MARK_HEIGHT)
+    rect = pya.QRectF(panel.x((x0 + x1) / 2) - width / 2, panel.y((y0 + y1) / 2) - height / 2, width, height)
+    spare_mark(painter, rect, group["clock"], group["sram_edge"])
 
 # SRAM names, in the largest arrangement that fits each outline
 def sram_label(sram):
@@ -403,7 +432,7 @@ for edge in ("west", "east", "north", "south"):
 # Legend
 legend_face = font(14)
 x = SIDE
-y = image_height - 52
+y = image_height - 52 - ROW * (legend_rows - 1)
 swatch = 14
 
 
@@ -424,18 +453,38 @@ x += 66 + draw_text(painter, "standard-cell density, 0 to 100%", legend_face, IN
 x += draw_text(painter, "pins:", legend_face, INK, x, y) + 8
 for kind in ("clock", "reset", "stream", "host", "scan"):
     x = legend_swatch(x, CLASSES[kind][0], CLASSES[kind][2])
-draw_text(painter, "%s: die %.2f x %.2f um, core %.2f x %.2f um (dashed), %d SRAMs, %d signal ports"
-          % (summary["design"], die_width, die_height, core[2] - core[0], core[3] - core[1],
-             len(summary["srams"]), len(summary["ports"])),
-          legend_face, GREY_INK, SIDE, y + 28)
 
-finish(image, painter, png_path, "Floorplan of %s: SRAMs, pin groups by edge and standard-cell density"
-       % summary["design"])
+control_count = sum(group["clock"] == "control" for group in groups)
+edge_count = sum(group["sram_edge"] for group in groups)
+if groups:
+    y += ROW
+    x = SIDE + draw_text(painter, "spare-cell groups:", legend_face, INK, SIDE, y) + 12
+    for clock, sram_edge, text in (("core", False, "flops on the core clock (%d)" % (len(groups) - control_count)),
+                                   ("control", False, "flops on the control clock (%d)" % control_count),
+                                   ("core", True, "with SRAM-edge delay cells dly2 to dly5 (%d)" % edge_count)):
+        spare_mark(painter, pya.QRectF(x, y - MARK_HEIGHT / 2, 2 * MARK_WIDTH, MARK_HEIGHT), clock, sram_edge)
+        x += 2 * MARK_WIDTH + 6 + draw_text(painter, text, legend_face, INK, x + 2 * MARK_WIDTH + 6, y) + 24
+
+caption = "%s: die %.2f x %.2f um, core %.2f x %.2f um (dashed), %d SRAMs, %d signal ports" \
+          % (summary["design"], die_width, die_height, core[2] - core[0], core[3] - core[1],
+             len(summary["srams"]), len(summary["ports"]))
+if groups:
+    caption += ", %d spare-cell groups of %s cells" % (len(groups), format(summary["spare_cells"], ","))
+draw_text(painter, caption, legend_face, GREY_INK, SIDE, y + 28)
+
+description = "Floorplan of %s: SRAMs, pin groups by edge and standard-cell density" % summary["design"]
+if groups:
+    description = ("Floorplan of %s: SRAMs, pin groups by edge, standard-cell density and %d spare-cell groups "
+                   "(%d with flops on the control clock, %d with SRAM-edge delay cells)"
+                   % (summary["design"], len(groups), control_count, edge_count))
+finish(image, painter, png_path, description)
 
 # ----------------------------------------------------------------------------
 # Placement and routing density picture
 # ----------------------------------------------------------------------------
 if density_path:
+    if not summary.get("wire_length") or not summary.get("wire_layers"):
+        fail("no signal routing in %s for the density picture" % summary["database"])
     MARGIN = 24
     SPLIT = 40
     HEADER = 40

@@ -1,6 +1,6 @@
 # ============================================================================
 # layout_summary.py
-# Floorplan facts and density maps of a routed database
+# Floorplan facts, spare groups and density maps of a database
 # ============================================================================
 #
 # openroad -no_init -python -exit -threads 2 scripts/picture/layout_summary.py DB JSON
@@ -8,16 +8,36 @@
 import json
 import math
 import os
+import re
 import sys
 
 import odb
 
 BIN = 20.0
+SWITCH_OUTPUTS = {"u_clock_switch.u_core_nand": "core", "u_clock_switch.u_ctrl_nand": "control"}
 
 
 def fail(message):
     print("FAIL picture: " + message)
     sys.exit(1)
+
+
+def clock_domain(instance):
+    # The tree holds inverters, buffers and clock gates, so the clock pin is
+    # traced back through their A or CLK input to the switch's output NAND.
+    net = instance.findITerm("CLK").getNet()
+    for _ in range(64):
+        driver = net.getFirstOutput() if net is not None else None
+        if driver is None:
+            return None
+        source = driver.getInst()
+        if source.getName() in SWITCH_OUTPUTS:
+            return SWITCH_OUTPUTS[source.getName()]
+        feed = source.findITerm("A") or source.findITerm("CLK")
+        if feed is None:
+            return None
+        net = feed.getNet()
+    return None
 
 
 def microns(box, dbu):
@@ -68,9 +88,18 @@ wire_grid = [[0.0] * columns for _ in range(rows)]
 # SRAMs and standard cells
 # ----------------------------------------------------------------------------
 srams = []
+spares = {}
 cell_count = 0
 cell_area = 0.0
 for instance in block.getInsts():
+    # Spares by group, and in the density as well
+    if instance.getName().startswith("spare_"):
+        match = re.fullmatch(r"(spare_g\d+)_([a-z]+\d*)", instance.getName())
+        if match is None:
+            fail("spare %s is not named spare_g<NNN>_<kind>" % instance.getName())
+        if not instance.isPlaced():
+            fail("spare %s is not placed" % instance.getName())
+        spares.setdefault(match.group(1), []).append((match.group(2), instance))
     master = instance.getMaster()
     box = microns(instance.getBBox(), dbu)
     if master.isBlock():
@@ -128,7 +157,7 @@ for net in block.getNets():
                 wire_length += y1 - y0
 
 if wire_length == 0.0:
-    fail("no signal routing in " + database_path)
+    print("PICTURE no signal routing in " + database_path)
 
 # ----------------------------------------------------------------------------
 # Signal ports
@@ -146,6 +175,28 @@ if not ports:
     fail("no signal port in " + database_path)
 
 # ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+# Only the groups at an SRAM pin edge carry the delay cells dly2 to dly5.
+SRAM_EDGE_KINDS = {"dly2", "dly3", "dly4", "dly5"}
+spare_groups = []
+for name, members in sorted(spares.items()):
+    boxes = [microns(instance.getBBox(), dbu) for _, instance in members]
+    domains = set()
+    for kind, instance in members:
+        if instance.findITerm("CLK") is None:
+            continue
+        domain = clock_domain(instance)
+        if domain is None:
+            fail("the clock of spare %s does not trace back to the clock switch" % instance.getName())
+        domains.add(domain)
+    spare_groups.append({"name": name, "cells": len(members),
+                         "clock": "control" if "control" in domains else "core",
+                         "sram_edge": any(kind in SRAM_EDGE_KINDS for kind, _ in members),
+                         "box": [min(box[0] for box in boxes), min(box[1] for box in boxes),
+                                 max(box[2] for box in boxes), max(box[3] for box in boxes)]})
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 area = BIN * BIN
@@ -160,6 +211,8 @@ summary = {
     "ports": ports,
     "cell_count": cell_count,
     "cell_area": round(cell_area),
+    "spare_groups": spare_groups,
+    "spare_cells": sum(group["cells"] for group in spare_groups),
     "wire_length": round(wire_length),
     "wire_layers": sorted(wire_layers, key=wire_layers.get),
     "cell_density": [[round(value / area, 3) for value in row] for row in cell_grid],
@@ -173,3 +226,7 @@ with open(summary_path, "w") as stream:
 
 print("PICTURE %s: %d SRAMs, %d ports, %d cells (%.0f um2), %.0f um of signal wire"
       % (block.getName(), len(srams), len(ports), cell_count, cell_area, wire_length))
+print("PICTURE %s: %d spare groups of %d cells, %d on the control clock, %d with SRAM-edge delay cells"
+      % (block.getName(), len(spare_groups), summary["spare_cells"],
+         sum(group["clock"] == "control" for group in spare_groups),
+         sum(group["sram_edge"] for group in spare_groups)))
