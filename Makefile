@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/mannar_dif.toml
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/release/release.mk
 
 .PHONY: all test bench mutants early ci signoff clean
 

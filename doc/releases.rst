@@ -1,0 +1,223 @@
+.. ============================================================================
+.. releases.rst
+.. Releases of mannar_dif with tools and base layers
+.. ============================================================================
+
+=====================
+Mannar-DIF releases
+=====================
+
+1. Releases
+===========
+
+A release of ``mannar_dif`` is a commit of this repository that a release run has built from a clean checkout, signed
+off and turned into hand-off views. Releases are named by commit, because a tag does not travel with the branch. The
+base layers of each release, the GDS layers below Metal1, are recorded as digests (section 4), so that a metal-only
+ECO of the release can show that its rebuilt start still fits the masks already made.
+
+The releases are listed in this table.
+
+=======  ===========================  ==============  ===============================================================
+Release  Commit                       Release run     Content
+=======  ===========================  ==============  ===============================================================
+1.0      946d944 (tagged ``v1.0``)    017             first release: signed-off layout and hand-off views
+1.1      to be entered (section 3)    to be entered   planned: spare cells, an ECO stage that routes only changed
+                                                      nets, fill, antenna figures in the LEF, extra DRC rules; RTL
+                                                      unchanged
+=======  ===========================  ==============  ===============================================================
+
+2. Release 1.0
+==============
+
+2.1 Build and sign-off
+----------------------
+
+Release 1.0 is commit ``946d944c647dd81ae994f557eb3c14a48e1f34eb``, with the RTL frozen at ``ee94a32``. Run 017 built
+it on 2026-12-22 from a clean checkout with an empty build folder, with ``make signoff`` and ``make handoff`` on 8 flow
+threads. The sign-off command (version 1.6d) gave SIGNOFF PASS with 30 checks passed in the cellular, general and
+shift modes, the project's checks passed, and every hand-off view passed its check. The record of the run is
+"Run 017: release 1.0".
+
+Release 1.0 is the first release, so it changes nothing against an earlier one. It delivers the signed-off layout
+(``6_final.gds``, 2464.56 x 1232.28 um) and the hand-off views: GDS, abstract LEF, final netlist, SPEF for the slow,
+typical and fast RC corners, stand-alone SDC for each mode, six Liberty views and the scan chain order.
+
+2.2 Tools and kit
+-----------------
+
+Run 017 recorded the versions of OpenROAD and Yosys in its logs. It did not record the versions of KLayout,
+OpenROAD-flow-scripts and the kit, so this table gives what this machine has, as ``make release-versions`` read it
+after the release. Those three rows are not proven to be what run 017 used.
+
+======================  ======================================================================  ================================
+Tool or kit             Version                                                                 Source
+======================  ======================================================================  ================================
+OpenROAD                26Q2                                                                    run 017, first line of its 26
+                                                                                                OpenROAD stage logs and
+                                                                                                ``*VERSION`` of its SPEF
+Yosys                   0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0)            run 017, ``1_2_yosys.log`` and
+                                                                                                the header of ``1_synth.v``
+KLayout                 0.30.8                                                                  not recorded by run 017, whose
+                                                                                                DRC logs give only its Ruby
+                                                                                                (3.2.3); ``klayout -v`` today
+OpenROAD-flow-scripts   no version in ``$FLOW_HOME``, tree SHA-256                              not recorded by run 017;
+                        ``2570f82796428bba99d4f0d0aa175f2cb9a9dc4db2a9f4fd84988778ae748ff1``    ``release-versions`` today
+                        over 595 files
+IHP SG13G2 kit          no version in ``$PDK_ROOT/ihp-sg13g2``, tree SHA-256                    not recorded by run 017;
+                        ``9ff9c15c6819bb4211e7bb77d530e5423f8680b1c7c68837fc7dd5410117118c``    ``release-versions`` today
+                        over 1090 files
+======================  ======================================================================  ================================
+
+Neither the flow scripts nor the kit are a git checkout on this machine, and neither carries a version number. The
+tree digest (section 5.1) stands in for one, and any change to a file of the tree changes it.
+
+2.3 Base layers
+---------------
+
+The digests of release 1.0 were taken from run 017's ``build/flow/results/6_final.gds``, the file whose SHA-256
+(``ec9529e2…``) the sign-off report of run 017 lists among its inputs. The hand-off ``mannar_dif.gds`` of the run is
+the same file. Five of the 23 layers hold shapes. The file is included here as generated.
+
+.. include:: releases/1.0.digests
+   :literal:
+
+3. Release 1.1
+==============
+
+Release 1.1 is not built yet. Its row in section 1 and the fields below are to be entered from its release run. The
+content given in section 1 is the plan for it.
+
+=======================  ====================================================================================
+Field                    Entry
+=======================  ====================================================================================
+Commit                   to be entered
+Release run              to be entered
+Sign-off                 to be entered
+Changes against 1.0      to be entered
+OpenROAD                 to be entered from ``make release-versions`` in the release run
+Yosys                    to be entered from ``make release-versions`` in the release run
+KLayout                  to be entered from ``make release-versions`` in the release run
+OpenROAD-flow-scripts    to be entered from ``make release-versions`` in the release run
+IHP SG13G2 kit           to be entered from ``make release-versions`` in the release run
+Base layers              to be written by ``make release-record RELEASE=1.1 RELEASE_RUN=NNN``
+=======================  ====================================================================================
+
+If the fill of release 1.1 puts shapes on Activ or GatPoly (datatype 22), those shapes are base layers, and an ECO of
+1.1 must keep them as well.
+
+4. Base-layer digests
+=====================
+
+4.1 Purpose
+-----------
+
+A metal-only ECO of a release rebuilds the release's layout from its commit and then changes metal only, so its metal
+has to fit the base masks already made. A change of tool or kit between the release and the ECO can move a base shape
+while every sign-off check still passes. The ECO must therefore run ``make base-check RELEASE=X`` on the GDS of its
+rebuilt start, and must stop when the check fails.
+
+4.2 Layers
+----------
+
+The layers are taken from the kit's KLayout layer table (``libs.tech/klayout/tech/sg13g2.lyp``). The table lists the
+process layers bottom up, so every layer name that appears ahead of the first Metal1 entry is a front-end layer. Each
+entry of such a name counts, wherever it stands in the table (``PWell.drawing`` is listed after the top metals). The
+purposes label, pin, net, boundary, text, lvs, nofill and noqrc never reach a mask and are left out. This gives 23
+layers, Cont included, in the table order of the digests file.
+
+The other layers of run 017's GDS are not digested. Besides the metals and vias they are DigiBnd (16/0), the SRAM
+marker (25/0), TEXT (63/0), Recog.diode (99/31), prBoundary (189/4) and 235/4. The kit's table does not name 235/4,
+which comes with two of the kit's SRAM cells (``RSC_IHPSG13_CDLYX1`` and ``RM_IHPSG13_1P_COLCTRL2``).
+
+4.3 Digest
+----------
+
+``scripts/release/layer_digest.py`` reads the GDS with KLayout's Python module and takes each shape of a layer through
+the hierarchy into top-cell coordinates. Texts are left out. Each shape is written as one line of its outline in
+database units (0.001 um): the hull clockwise from its leftmost, then lowest point, and each hole counter-clockwise
+from its own, after a slash. Redundant points are dropped, so a box, a path and a polygon of the same geometry give
+the same line. The lines are sorted bytewise, each ends in a newline, and their SHA-256 is the layer's digest. An
+empty layer gives ``e3b0c442…``, the SHA-256 of no data.
+
+The digest therefore depends on the shapes in top-cell coordinates only, and not on their order or on the cell
+hierarchy. Any shape that is moved, added or removed changes it. The lines are written by the script rather than by
+KLayout's text output, so the digest does not follow a change of KLayout's formatting. Shapes are not merged, so the
+same mask geometry cut into other polygons gives another digest. That is a false alarm on the safe side.
+
+The script stops with FAIL on a missing GDS or table, a missing top cell, a database unit other than 0.001 um, a cell
+that is placed but not defined in the GDS, and a shape without area on a digested layer. On run 017's GDS it took
+about 65 s with two worker processes and at most 1.7 GB of resident memory in one process, for 23.0 million shapes.
+
+4.4 Check
+---------
+
+``scripts/release/base_check.py`` compares the digests of the GDS under check with the release's committed file
+layer by layer, on name, GDS number, shape count and digest. It prints a PASS or FAIL line for each layer and fails
+on any differing or missing layer, on a missing file, on a file not written by ``layer_digest.py`` and on a line it
+cannot parse. The last line is ``BASE CHECK PASSED`` or ``BASE CHECK FAILED`` with the differing layers.
+
+5. Targets
+==========
+
+5.1 Make targets
+----------------
+
+The targets are defined in ``scripts/release/release.mk``. They never start the flow, and the digest targets fail on a
+missing GDS.
+
+===================================================  ==============================================================
+Target                                               Action
+===================================================  ==============================================================
+``release-versions``                                 prints the five versions of section 2.2 by command; a tree
+                                                     without git gets the SHA-256 of its sorted ``sha256sum``
+                                                     listing, Python byte code left out
+``release-digests``                                  digests of ``RELEASE_GDS`` into ``build/release/digests.txt``
+``release-record RELEASE=X RELEASE_RUN=NNN``         writes ``doc/releases/X.digests`` from ``RELEASE_GDS``, which
+                                                     must be the release run's GDS, and refuses to overwrite an
+                                                     existing file
+``base-check RELEASE=X``                             digests of ``RELEASE_GDS`` against ``doc/releases/X.digests``
+``base-check-fault``                                 passes only when ``base-check`` fails on a copy of the release
+                                                     GDS with one Activ shape moved by 0.01 um, on Activ.drawing
+                                                     alone
+``base-check-reshape``                               passes only when ``base-check`` passes on a copy of the release
+                                                     GDS in another hierarchy and shape order
+===================================================  ==============================================================
+
+The variables of the targets are given in this table.
+
+==================  ======================================================  ===========================================
+Variable            Default                                                 Meaning
+==================  ======================================================  ===========================================
+``RELEASE``         none (1.0 for ``base-check-fault`` and                  release to compare with
+                    ``base-check-reshape``)
+``RELEASE_GDS``     ``build/flow/results/6_final.gds``                      GDS under check (the release's GDS for
+                                                                            ``base-check-fault`` and
+                                                                            ``base-check-reshape``)
+``RELEASE_TOP``     ``mannar_dif``                                          top cell
+``RELEASE_BUILD``   ``build/release``                                       output folder
+``RELEASE_JOBS``    2                                                       worker processes of the digest
+``RELEASE_PYTHON``  ``$PYTHON_EXE``                                         Python with the KLayout module
+==================  ======================================================  ===========================================
+
+5.2 Check runs
+--------------
+
+The check and its two test targets were run on run 017's GDS, with the results given in this table. The last row
+checks the fault target itself with ``RELEASE_FAULT_SHIFT=0``.
+
+============================  ================================================================================
+Target                        Result
+============================  ================================================================================
+``base-check RELEASE=1.0``    23 passed, 0 failed; two digest runs gave the same file
+``base-check-fault``          FAIL Activ.drawing 1/0, 5545565 shapes, digest ``a382e217f778e8bc…`` against
+                              ``47b486195308c48f…``; 22 passed, 1 failed (the Activ shape at 1230.720,
+                              1096.050 um of an ``sg13g2_antennanp``)
+``base-check-reshape``        23 passed, 0 failed, after 30,310 placements (one of them the SRAM
+                              ``RM_IHPSG13_1P_64x64_c2_bm_bist``) were flattened and 3,442,632 top-cell shapes
+                              rewritten in reverse order
+``base-check-fault``          FAIL base-check-fault, as it must, because ``base-check`` passed 23 of 23 on the
+with a shift of 0             copy whose one placement was flattened and no shape moved
+============================  ================================================================================
+
+No rebuild of release 1.0 with today's tools was made, so whether they give the release's base layers again is not
+known yet.

@@ -1,0 +1,99 @@
+# ==============================================================================
+# release.mk
+# Release digests, base-layer check and tool versions
+# ==============================================================================
+
+RELEASE_MK     := $(lastword $(MAKEFILE_LIST))
+RELEASE_GDS    ?= build/flow/results/6_final.gds
+RELEASE_TOP    ?= mannar_dif
+RELEASE_BUILD  ?= build/release
+RELEASE_DOC    ?= doc/releases
+RELEASE_TABLE  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+RELEASE_LABEL  ?= $(RELEASE_GDS)
+RELEASE_JOBS   ?= 2
+RELEASE_PYTHON ?= $(PYTHON_EXE)
+
+comma := ,
+
+.PHONY: release-versions release-digests release-record base-check base-check-fault base-check-reshape
+
+# ------------------------------------------------------------------------------
+# Tool and kit versions
+# ------------------------------------------------------------------------------
+release-versions:
+	bash scripts/release/versions.sh
+
+# ------------------------------------------------------------------------------
+# Base-layer digests
+# ------------------------------------------------------------------------------
+# The GDS is not a prerequisite, so that the digests never start the flow.
+# $(1) is the digests file, $(2) the label of the GDS on its first line.
+define release_digests
+	@test -n "$(RELEASE_PYTHON)" || { echo "FAIL release-digests: PYTHON_EXE is not set"; exit 1; }
+	$(RELEASE_PYTHON) scripts/release/layer_digest.py --gds $(RELEASE_GDS) --top $(RELEASE_TOP) \
+	    --table $(RELEASE_TABLE) --jobs $(RELEASE_JOBS) --label '$(2)' --out $(1)
+endef
+
+release-digests:
+	$(call release_digests,$(RELEASE_BUILD)/digests.txt,$(RELEASE_LABEL))
+
+# A release's digests are written once, from its release run's GDS, and never
+# rewritten, because a later ECO is judged against them.
+release-record:
+	$(if $(RELEASE),,$(error RELEASE is not set, for example make release-record RELEASE=1.1 RELEASE_RUN=018))
+	$(if $(RELEASE_RUN),,$(error RELEASE_RUN is not set, the run that built release $(RELEASE)))
+	@test ! -e $(RELEASE_DOC)/$(RELEASE).digests || \
+	    { echo "FAIL release-record: $(RELEASE_DOC)/$(RELEASE).digests exists already"; exit 1; }
+	$(call release_digests,$(RELEASE_DOC)/$(RELEASE).digests,run $(RELEASE_RUN)$(comma) build/flow/results/6_final.gds)
+
+# ------------------------------------------------------------------------------
+# Base layers against a release
+# ------------------------------------------------------------------------------
+base-check:
+	$(if $(RELEASE),,$(error RELEASE is not set, for example make base-check RELEASE=1.0))
+	@test -f $(RELEASE_DOC)/$(RELEASE).digests || \
+	    { echo "FAIL base-check: release $(RELEASE) has no digests file $(RELEASE_DOC)/$(RELEASE).digests"; exit 1; }
+	$(call release_digests,$(RELEASE_BUILD)/digests.txt,$(RELEASE_LABEL))
+	python3 scripts/release/base_check.py --release $(RELEASE) --committed $(RELEASE_DOC)/$(RELEASE).digests \
+	    --digests $(RELEASE_BUILD)/digests.txt
+
+# ------------------------------------------------------------------------------
+# Seen to fail, and seen to pass
+# ------------------------------------------------------------------------------
+# RELEASE_GDS must be the GDS of the release named. The fault flattens one
+# placement and moves one of its Activ shapes by 0.01 um, so base-check must
+# fail on Activ.drawing and on no other layer.
+RELEASE_FAULT       = $(RELEASE_BUILD)/fault
+RELEASE_FAULT_LAYER = 1/0
+RELEASE_FAULT_NAME  = Activ.drawing
+RELEASE_FAULT_SHIFT = 10
+RELEASE_RESHAPE     = 25
+
+base-check-fault: RELEASE ?= 1.0
+base-check-fault:
+	@mkdir -p $(RELEASE_FAULT)
+	$(RELEASE_PYTHON) tests/cases/base_check/move_shape.py --gds $(RELEASE_GDS) --top $(RELEASE_TOP) \
+	    --layer $(RELEASE_FAULT_LAYER) --dx $(RELEASE_FAULT_SHIFT) --out $(RELEASE_FAULT)/moved.gds
+	@$(MAKE) --no-print-directory -f $(RELEASE_MK) base-check RELEASE=$(RELEASE) \
+	    RELEASE_GDS=$(RELEASE_FAULT)/moved.gds RELEASE_BUILD=$(RELEASE_FAULT) > $(RELEASE_FAULT)/base_check.txt 2>&1; \
+	status=$$?; grep -E "^(FAIL|BASE CHECK|[0-9]+ passed)" $(RELEASE_FAULT)/base_check.txt; \
+	failed=$$(grep -c "^FAIL" $(RELEASE_FAULT)/base_check.txt); \
+	if [ $$status -ne 0 ] && [ $$failed -eq 1 ] && \
+	   grep -q "^FAIL $(RELEASE_FAULT_NAME) $(RELEASE_FAULT_LAYER):" $(RELEASE_FAULT)/base_check.txt; then \
+	    echo "PASS base-check-fault: base-check fails on $(RELEASE_FAULT_NAME) alone"; \
+	else \
+	    echo "FAIL base-check-fault: base-check did not fail on $(RELEASE_FAULT_NAME) alone, see $(RELEASE_FAULT)/base_check.txt"; \
+	    exit 1; \
+	fi
+
+# The same shapes in another hierarchy and order must pass.
+base-check-reshape: RELEASE ?= 1.0
+base-check-reshape:
+	@mkdir -p $(RELEASE_FAULT)
+	$(RELEASE_PYTHON) tests/cases/base_check/reshape.py --gds $(RELEASE_GDS) --top $(RELEASE_TOP) \
+	    --every $(RELEASE_RESHAPE) --out $(RELEASE_FAULT)/reshaped.gds
+	@$(MAKE) --no-print-directory -f $(RELEASE_MK) base-check RELEASE=$(RELEASE) \
+	    RELEASE_GDS=$(RELEASE_FAULT)/reshaped.gds RELEASE_BUILD=$(RELEASE_FAULT)/reshaped \
+	    > $(RELEASE_FAULT)/reshaped.txt 2>&1 && tail -n 2 $(RELEASE_FAULT)/reshaped.txt || \
+	    { grep -E "^(FAIL|BASE CHECK|[0-9]+ passed)" $(RELEASE_FAULT)/reshaped.txt; \
+	      echo "FAIL base-check-reshape: base-check failed on the same shapes in another hierarchy"; exit 1; }
