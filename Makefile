@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/mannar_dif.toml
 
 include model/model.mk
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 include scripts/release/release.mk
 

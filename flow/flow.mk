@@ -139,16 +139,22 @@ $(FLOW_BUILD)/6_1_fill.odb: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_BUILD)/6_1_fill.odb flow/final.tcl
 	$(call flow_stage,6_final,FINAL_STEP=outputs $(FLOW_OPENROAD) flow/final.tcl)
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
-	$(call flow_stage,6_gds,(python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $(FLOW_PLATFORM)/sg13g2.lyt --output $(FLOW_RESULTS)/klayout.lyt \
+# $(1) is the DEF, $(2) the GDS written, and $(3) the DEF's folder, where the
+# technology file goes.
+define stream_gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_PLATFORM)/sg13g2.lyt --output $(3)/klayout.lyt \
 	    --lef-files $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
 	        $(foreach cell,$(FLOW_MACROS),$(FLOW_SRAMS)/lef/$(cell).lef) \
-	    --reference-dir $(FLOW_RESULTS) --map-files $(FLOW_PLATFORM)/sg13g2.map && \
-	  GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_.*' klayout -zz -rd design_name=mannar_dif -rd in_def=$(FLOW_RESULTS)/6_final.def \
+	    --reference-dir $(3) --map-files $(FLOW_PLATFORM)/sg13g2.map && \
+	  GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_.*' klayout -zz -rd design_name=mannar_dif -rd in_def=$(1) \
 	    -rd in_files="$(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach cell,$(FLOW_MACROS),$(FLOW_SRAMS)/gds/$(cell).gds)" \
-	    -rd seal_file="" -rd out_file=$(FLOW_RESULTS)/6_stream.gds -rd tech_file=$(FLOW_RESULTS)/klayout.lyt \
-	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py && mv $(FLOW_RESULTS)/6_stream.gds $@))
+	    -rd seal_file="" -rd out_file=$(basename $(2))_stream.gds -rd tech_file=$(3)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py && mv $(basename $(2))_stream.gds $(2)
+endef
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(call flow_stage,6_gds,($(call stream_gds,$(FLOW_RESULTS)/6_final.def,$@,$(FLOW_RESULTS))))
 
 # ------------------------------------------------------------------------------
 # Stage figures in the cellular mode

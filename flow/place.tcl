@@ -53,26 +53,30 @@ if {$step eq "global"} {
     foreach instance [$block getInsts] {
         set name [$instance getName]
         if {![string match u_clock_switch?* $name] || [string match *u_ctrl_* $name]} continue
-        lappend switch_cells $instance
+        lappend switch_cells $name
         set clock_pin [$instance findITerm CLK]
         if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
         set driver [[$clock_pin getNet] getFirstOutput]
         if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
-            lappend switch_cells [$driver getInst]
+            lappend switch_cells [[$driver getInst] getName]
         }
     }
 
+    # The block is filled in name order. A sort of the instance handles
+    # follows their memory addresses, which change with the environment and
+    # the thread count, so the block came out differently on another machine.
+    set switch_cells [lsort -unique $switch_cells]
     set left   [expr {[[$block getCoreArea] xMin] + 2 * $dbu}]
     set column 0
     set row    0
-    foreach instance [lsort -unique $switch_cells] {
-        $instance setLocation [expr {$left + $column * 8 * $dbu}] [expr {round($pin_y + ($row - 2) * 3.78 * $dbu)}]
+    foreach name $switch_cells {
+        [$block findInst $name] setLocation [expr {$left + $column * 8 * $dbu}] [expr {round($pin_y + ($row - 2) * 3.78 * $dbu)}]
         if {[incr column] == 8} {
             set column 0
             incr row
         }
     }
-    puts "PLACE clock switch: [llength [lsort -unique $switch_cells]] cells gathered at [expr {$pin_y / double($dbu)}] um on the west edge"
+    puts "PLACE clock switch: [llength $switch_cells] cells gathered at [expr {$pin_y / double($dbu)}] um on the west edge"
 
     estimate_parasitics -placement
     report_design_area

@@ -3,91 +3,16 @@
 # Sign-off configuration of the mannar_dif level
 # ============================================================================
 
-# The limits, and the supply feed points that make feeds writes from the grid
-include = ["signoff/mannar_dif.limits.toml", "signoff/mannar_dif.feeds.toml"]
-design  = "design.json"
+# The limits, the supply feed points that make feeds writes from the grid, and
+# the modes, macros and exceptions of every configuration
+include = ["signoff/mannar_dif.limits.toml", "signoff/mannar_dif.feeds.toml", "signoff/mannar_dif.common.toml"]
 
 [files]
 synth = "build/flow/results/1_synth.v"
 odb   = "build/flow/results/6_final.odb"
 gds   = "build/flow/results/6_final.gds"
 
-# Modes, main mode first
-[[mode]]
-name = "cellular"
-sdc  = ["sdc/cellular.sdc"]
-
-[[mode]]
-name = "general"
-sdc  = ["sdc/general.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["sdc/shift.sdc"]
-
-# SRAMs of the kit
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# Scan chains
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_out low"
-
-[power]
-workload = "test=workload"
-
 # The kit's extra DRC rules run on one core for over an hour on this die; a
 # release of over 10,000 cells leaves them out, and every run prints that.
 [decks]
 extra_rules = false
-
-# Structure
-[[allow]]
-what   = "constant_output"
-names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
-reason = "every register is a 32-bit word, and the interface description ignores address bits 1 and 0"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_ctrl_n"]
-reason = "outside pins, asserted asynchronously and released through a two-stage reset synchronizer in each domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_bridge.request_level", "u_bridge.ack_level", "u_regs.irq_level"]
-reason = "the bridge's request and acknowledge levels and the interrupt level, each through sync_2ff"
-
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["u_axil.clk_sel"]
-gated_by = ["u_clock_switch.u_enable_a.q", "u_clock_switch.u_enable_b.q"]
-reason   = "the clock select enters each source's falling-edge synchronizer, ANDed with the other source's enable"
-
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["u_clock_switch.u_enable_a.q", "u_clock_switch.u_enable_b.q"]
-gated_by = ["u_axil.clk_sel"]
-reason   = "each source's gate enable is synchronized into the other source and, for CLK_STATUS, into the control domain"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_bridge.held_write", "u_bridge.held_addr", "u_bridge.held_wdata", "u_bridge.answer_rdata", "u_bridge.answer_err"]
-reason = "held data of the four-phase handshake, taken only after the synchronized request or acknowledge"

@@ -1,0 +1,103 @@
+# ==============================================================================
+# eco.mk
+# ECO stage: trial ECO and held-net routing
+# ==============================================================================
+
+# The start is never a prerequisite, so that an ECO never starts the flow. Its
+# SPEF gives the trial's slack query.
+ECO_START_DB   ?= build/flow/results/6_final.odb
+ECO_START_DEF  ?= $(basename $(ECO_START_DB)).def
+ECO_START_SPEF ?= $(basename $(ECO_START_DB)).spef
+ECO_BUILD      ?= build/eco_trial
+ECO_THREADS    ?= 4
+ECO_OPENROAD    = openroad -no_init -exit -threads $(ECO_THREADS)
+
+.PHONY: eco-trial eco-vehicle eco-route-fault
+
+# A step logs to BUILD/STEP.log and shows the log's end when it fails.
+define eco_step
+	@mkdir -p $(1)
+	@echo "eco: $(2)"
+	@$(3) > $(1)/$(2).log 2>&1 || { tail -n 40 $(1)/$(2).log; exit 1; }
+endef
+
+define eco_start_check
+	@for file in $(1); do \
+	    test -f $$file || { echo "FAIL eco: missing start $$file"; exit 1; }; \
+	done
+endef
+
+# ------------------------------------------------------------------------------
+# Held-net route, outputs and GDS of BUILD against the start DEF
+# ------------------------------------------------------------------------------
+# The GDS is streamed as flow.mk streams 6_final.gds.
+define eco_route
+	$(call eco_step,$(1),2_held,ECO_BUILD=$(1) ECO_ROUTE_STEP=held $(ECO_OPENROAD) flow/eco_route.tcl)
+	@grep -h "^ECO" $(1)/2_held.log
+	$(call eco_step,$(1),3_splice,python3 eco/splice_def.py --patched $(1)/1_patched.def --routed $(1)/2_held.def \
+	    --nets $(1)/rerouted_nets.txt --out $(1)/3_spliced.def)
+	$(call eco_step,$(1),3_outputs,ECO_BUILD=$(1) ECO_ROUTE_STEP=outputs $(ECO_OPENROAD) flow/eco_route.tcl)
+	@python3 eco/held_wires.py --start $(2) --eco $(1)/eco.def --nets $(1)/rerouted_nets.txt \
+	    > $(1)/3_held_wires.log 2>&1; status=$$?; cat $(1)/3_held_wires.log; exit $$status
+	$(call eco_step,$(1),4_gds,($(call stream_gds,$(1)/eco.def,$(1)/eco.gds,$(1))))
+endef
+
+# ------------------------------------------------------------------------------
+# Trial ECO: two spare inverters in series into a net with margin
+# ------------------------------------------------------------------------------
+ECO_TRIAL_ENV = ECO_BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) ECO_START_SPEF=$(ECO_START_SPEF)
+
+# A metal-only ECO stops unless its start has the release's base layers, so
+# that its metal fits the masks already made.
+ECO_RELEASE ?= 1.1
+
+eco-trial:
+	$(call eco_start_check,$(ECO_START_DB) $(ECO_START_DEF) $(ECO_START_SPEF))
+	$(MAKE) --no-print-directory base-check RELEASE=$(ECO_RELEASE) RELEASE_GDS=$(basename $(ECO_START_DB)).gds \
+	    RELEASE_BUILD=$(ECO_BUILD)/base_check
+	$(call eco_step,$(ECO_BUILD),1_trial,$(ECO_TRIAL_ENV) $(ECO_OPENROAD) eco/trial/trial.tcl)
+	@grep -h "^TRIAL" $(ECO_BUILD)/1_trial.log
+	$(call eco_route,$(ECO_BUILD),$(ECO_START_DEF))
+
+# ------------------------------------------------------------------------------
+# Spare group from fill on release 1.0's layout
+# ------------------------------------------------------------------------------
+# Release 1.0 has no spares. Its final layout with one group made from fill
+# serves as the start of eco-trial there.
+ECO_RELEASE_DB   ?= build/flow/results/6_final.odb
+ECO_RELEASE_DEF  ?= $(basename $(ECO_RELEASE_DB)).def
+ECO_RELEASE_SPEF ?= $(basename $(ECO_RELEASE_DB)).spef
+ECO_VEHICLE      ?= build/eco_vehicle
+ECO_VEHICLE_ENV   = ECO_BUILD=$(ECO_VEHICLE) ECO_START_DB=$(ECO_RELEASE_DB) ECO_START_SPEF=$(ECO_RELEASE_SPEF)
+
+eco-vehicle:
+	$(call eco_start_check,$(ECO_RELEASE_DB) $(ECO_RELEASE_DEF) $(ECO_RELEASE_SPEF))
+	$(call eco_step,$(ECO_VEHICLE),1_vehicle,$(ECO_VEHICLE_ENV) $(ECO_OPENROAD) eco/trial/vehicle.tcl)
+	@grep -h "^VEHICLE" $(ECO_VEHICLE)/1_vehicle.log
+	$(call eco_route,$(ECO_VEHICLE),$(ECO_RELEASE_DEF))
+
+# ------------------------------------------------------------------------------
+# Seen to fail: held wires
+# ------------------------------------------------------------------------------
+# Each case spoils a copy of the ECO's DEF and passes only when the
+# comparison fails on it with the case's own message.
+ECO_FAULT = $(ECO_BUILD)/fault
+
+eco-route-fault:
+	@mkdir -p $(ECO_FAULT)
+	@for case in moved_wire:"differs from line" new_net:"is new but not among the rerouted nets"; do \
+	    name=$${case%%:*}; expected=$${case#*:}; log=$(ECO_FAULT)/$$name.log; \
+	    awk -f tests/cases/eco_route/$$name.awk $(ECO_BUILD)/rerouted_nets.txt $(ECO_BUILD)/eco.def \
+	        > $(ECO_FAULT)/$$name.def || { echo "FAIL eco-route-fault: $$name does not apply"; exit 1; }; \
+	    if cmp -s $(ECO_BUILD)/eco.def $(ECO_FAULT)/$$name.def; then \
+	        echo "FAIL eco-route-fault: $$name leaves the DEF as it was"; exit 1; \
+	    fi; \
+	    python3 eco/held_wires.py --start $(ECO_START_DEF) --eco $(ECO_FAULT)/$$name.def \
+	        --nets $(ECO_BUILD)/rerouted_nets.txt > $$log 2>&1; \
+	    status=$$?; cat $$log; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL held_wires:.*$$expected" $$log; then \
+	        echo "PASS eco-route-fault: $$name refused"; \
+	    else \
+	        echo "FAIL eco-route-fault: $$name was not refused as expected, see $$log"; exit 1; \
+	    fi; \
+	done
