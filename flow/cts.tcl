@@ -33,6 +33,23 @@ set control_net [driven_net u_clock_switch?u_ctrl_nand Y]
 set switch_out  [$core_net getFirstOutput]
 
 # ------------------------------------------------------------------------------
+# Scan input of the core multiplexer
+# ------------------------------------------------------------------------------
+# u_scan_nand also drives the control multiplexer 1.6 mm away, which gave
+# u_core_nand/B a 1.2 ns edge (run 017). That input is held high outside test
+# mode, but the timer still takes its slew as the late slew of the core
+# clock's first net. A buffer beside u_core_nand gives the input a fast edge.
+set scan_net   [driven_net u_clock_switch?u_scan_nand Y]
+set core_input [lmap iterm [$scan_net getITerms] {
+    expr {[[$iterm getInst] getName] eq [[$switch_out getInst] getName] ? [tree_item $iterm] : [continue]}
+}]
+if {[llength $core_input] != 1} {
+    error "cts: u_scan_nand drives [llength $core_input] inputs of u_core_nand"
+}
+lassign [lindex $core_input 0] x y
+[lindex [tree_stage clk_scan $x $y $core_input sg13g2_buf_2] 2] connect $scan_net
+
+# ------------------------------------------------------------------------------
 # Port buffers of the clock inputs
 # ------------------------------------------------------------------------------
 # Every port needs a buffer. The clock inputs get theirs here, so that the
@@ -87,12 +104,16 @@ puts "CTS forwarded clock buffer placed among $east_count east registers"
 # ------------------------------------------------------------------------------
 # Registers hang on the leaves. SRAM clock pins join after two levels, which
 # clocks them about two stages ahead of the registers. A clock gate and the
-# buffer behind it take about as long as four inverter stages, a little
+# two inverters behind it take about as long as four inverter stages, a little
 # longer where the gated registers lie far apart, so the gates join after
-# four levels. Each gate drives one buffer for every eight of its
-# registers, beside the gate, which keeps the weak gate's own load small.
+# four levels. Behind each gate, a small inverter beside it drives one
+# inverter in the middle of every eight of its registers.
+# The gate's output rises slower than it falls, which shortens the high phase
+# of its registers (40 ps behind the sg13g2_buf_8 of run 017, slow corner).
+# The first inverter is an sg13g2_inv_2, which cuts the gate's load to about
+# 6 fF, and its own slow rise into the second stage gives back about 20 ps.
 proc clock_loads {net} {
-    global tree_buffers
+    global tree_gated
     set loads [dict create registers {} 2 {} 4 {}]
     set kinds {}
     foreach iterm [$net getITerms] {
@@ -107,10 +128,14 @@ proc clock_loads {net} {
             dict incr kinds [$master getName]
             set gated_net [[$instance findITerm GCLK] getNet]
             set gated [lmap load [$gated_net getITerms] { expr {[$load isOutputSignal] ? [continue] : [tree_item $load]} }]
-            lassign [tree_item [$instance findITerm GCLK]] x y
-            foreach group [tree_partition $gated [expr {([llength $gated] + 7) / 8}]] {
-                [lindex [tree_stage clk_gated $x $y $group "" $tree_buffers] 2] connect $gated_net
+            if {![llength $gated]} continue
+            lassign $tree_gated first driver
+            set drivers [tree_stages clk_gated [tree_partition $gated [expr {([llength $gated] + 7) / 8}]] [list $driver 1e9]]
+            if {[llength $drivers] > 8} {
+                error "cts: [$instance getName] gates [llength $gated] registers, more than 64"
             }
+            lassign [tree_item [$instance findITerm GCLK]] x y
+            [lindex [tree_stage clk_gated $x $y $drivers $first] 2] connect $gated_net
         } else {
             dict lappend loads registers [tree_item $iterm]
             dict incr kinds [$master getName]
@@ -193,29 +218,32 @@ while {[string match clk_htree_* [$instance getName]]} {
 # ------------------------------------------------------------------------------
 # Trunk from the switch to the root
 # ------------------------------------------------------------------------------
-# sg13g2_inv_16 stages carry the clock from the switch to the root, one every
-# 400 um or less, and their count makes the inversions even. The first stage
-# sits beside the switch and doubles as a deliberate load on its last NAND,
-# whose fall then lags its rise by about 25 ps at the slow corner and 10 ps at
-# the fast one. That offsets the clock gates of u_cpower, whose rise lags
-# their fall by 25 to 55 ps, so that no path to a register distorts the duty
-# cycle by more than about 55 ps at the slow corner and 30 ps at the fast one.
+# A taper beside the switch, sg13g2_inv_4 then sg13g2_inv_8, starts the trunk,
+# and sg13g2_inv_16 stages carry the clock on to the root, one every 400 um or
+# less. Their count makes the inversions even.
+# The switch's NAND and inverter stages cancel each other's errors only while
+# its last NAND sees a light load. The sg13g2_inv_16 that run 017 put there
+# added 50 ps of distortion in that NAND and 12 ps in the stage itself (slow
+# corner), and every register outside the clock gates took it in full.
 lassign [$switch_out getAvgXY] found start_x start_y
 lassign $root root_x root_y
 set length [expr {(abs($root_x - $start_x) + abs($root_y - $start_y)) / double($dbu)}]
-set stages [expr {max(1, int(ceil($length / 400.0)))}]
-if {($stages + $depth) % 2} {
-    incr stages
+set spans  [expr {max(1, int(ceil($length / 400.0)))}]
+if {($spans - 1 + [llength $tree_taper] + $depth) % 2} {
+    incr spans
 }
 
 set load $root
-for {set stage $stages} {$stage >= 2} {incr stage -1} {
-    set fraction [expr {($stage - 1) / double($stages)}]
+for {set stage $spans} {$stage >= 2} {incr stage -1} {
+    set fraction [expr {($stage - 1) / double($spans)}]
     set load [tree_stage clk_trunk [expr {round($start_x + ($root_x - $start_x) * $fraction)}] \
                   [expr {round($start_y + ($root_y - $start_y) * $fraction)}] [list $load] sg13g2_inv_16]
 }
-set first [tree_stage clk_trunk $start_x $start_y [list $load] sg13g2_inv_16]
-[lindex $first 2] connect $core_net
+foreach master [lreverse $tree_taper] {
+    set load [tree_stage clk_trunk $start_x $start_y [list $load] $master]
+}
+[lindex $load 2] connect $core_net
+set stages [expr {$spans - 1 + [llength $tree_taper]}]
 puts [format "CTS trunk: %d stages over %.0f um, then %d stages to every register" $stages $length $depth]
 
 set left_over [lmap iterm [$core_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]

@@ -66,8 +66,12 @@ proc core_sinks {} {
 # ------------------------------------------------------------------------------
 # The latency in ns of a rise or fall at the pin from the clock's source edge,
 # at one corner, late (max) or early (min); "" where the clock does not arrive.
-proc clock_arrival {pin clock corner transition side} {
-    set source_edge [expr {$transition eq "rise" ? "rise" : "fall"}]
+# The source edge is the pin's own transition unless given, as it must be
+# behind an odd number of inverting stages.
+proc clock_arrival {pin clock corner transition side {source_edge ""}} {
+    if {$source_edge eq ""} {
+        set source_edge $transition
+    }
     set found ""
     set vertex [lindex [$pin vertices] 0]
     set paths [$vertex path_iterator $transition $side]
