@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/mannar_dif.toml
 include model/model.mk
 include flow/flow.mk
 include flow/eco.mk
+include scripts/fill/fill.mk
 include scripts/checks.mk
 include scripts/release/release.mk
 

@@ -102,8 +102,14 @@ TopMetal1). TopMetal2 is free for the chip. ``make lef-check`` compares the LEF 
 pin's name, direction, use, layer and shapes, obstruction cover outside the pins, no obstruction over a pin, TopMetal2
 free), and ``make lef-check-cases`` shows it failing on a moved pin, a renamed pin and a gap in an obstruction.
 
-The LEF has no antenna figures for its pins. The block's own nets meet the kit's antenna rules, but a chip-level
-antenna check of a net that joins a block pin cannot count the block's side of it from this abstract.
+Each signal pin carries the antenna figures that the block adds to the net joining it, so that a chip-level antenna
+check can count the block's side. Inputs give the gate area of the port buffer behind the pin (zero for the four
+unconnected AXI address bits), outputs give the output buffer's diffusion area, and an input with antenna diodes
+inside the block (``scan_en`` in release 1.0) also gives their diffusion area. The partial metal and cut areas of each
+layer are the areas of the merged wires, vias, router patches and pin shapes of that net in the final database, given
+to 0.0001 um2, with a statement only for the layers that the net uses. ``make lef-check`` recomputes every figure from
+the database by its own code, and ``make lef-check-cases`` also shows it failing on a changed gate area, a dropped
+metal area, a gate area on an output, a dropped diode area and a cut area on the wrong layer.
 
 3. Supply
 =========

@@ -666,6 +666,27 @@ reserve                                             0.23
 ``clk_fwd`` leaves the tree through its own buffer beside the east registers, so that data and clock track. The SRAM
 clock pins are taken from the tree about 0.3 ns ahead of the registers.
 
+The tree is built of inverters, so that the rise and fall errors of successive stages cancel, and the 40 ps budget of
+duty-cycle distortion (section 2.2) is kept at its causes, which are given in this table.
+
+=======================================  ==================================================================
+Stage                                    Rule
+=======================================  ==================================================================
+switch's last NAND (``u_core_nand``)     drives only a light load, an ``sg13g2_inv_4`` beside it, then an
+                                         ``sg13g2_inv_8``, then the ``sg13g2_inv_16`` trunk
+scan input of ``u_core_nand``            a buffer of its own beside the NAND, because ``u_scan_nand`` also
+                                         drives the control multiplexer 1.6 mm away, and its slow edge is
+                                         taken as the core clock's late slew even with ``test_mode`` low
+clock gates of the core                  an ``sg13g2_inv_2`` beside the gate, then an ``sg13g2_inv_8`` among
+                                         every eight of its registers, so that the inverter pair gives back
+                                         part of the gate's slower rise
+=======================================  ==================================================================
+
+A heavy trunk stage on the switch's last NAND made that NAND's fall lag its rise by 50 ps at the slow corner, which
+every register outside the clock gates took in full, and gave release 1.0 a shortest phase of 4.006 ns.
+``scripts/clock/distortion.tcl`` gives the distortion stage by stage from each pin to the sinks with the shortest high
+and low phase and to ``clk_fwd``, at every corner.
+
 11.5 Spare cells
 ----------------
 
@@ -707,6 +728,38 @@ halo, the soft channel blockages, the clock switch with a 30 um margin, and the 
 ``clk_fwd`` driver with a 20 um margin. The floorplan check in CI holds the result to 1.5% to 2.5% of the logic cell
 area, every logic cell within 150 um of a group, the keep-outs, and spares fixed and out of the chains. The hand-off
 lists each spare by instance, cell, place and, for a flop, clock domain (``mannar_dif.spares.txt``).
+
+11.6 Fill and density
+---------------------
+
+The hand-off LEF obstructs Metal1 to Metal5 over the whole block and TopMetal1 outside its supply pins, so the chip's
+fill cannot reach inside, and the block carries the kit's fill on the layers whose density rules it must meet itself.
+``scripts/fill/fill.py`` adds it to the streamed GDS, in the top cell and on the kit's filler datatype, and the filled
+GDS is the one signed off and handed off. The fill on each layer is given in this table.
+
+==============  ===========================================================  ==========================================
+Layer           Fill                                                         Distance to drawn shapes
+==============  ===========================================================  ==========================================
+Metal1-Metal3   the kit's 5 x 2 um box, then narrower boxes down to 1 um     0.42 um, the kit's smallest, which Metal2
+                                                                             needs to reach 35%
+Metal4, Metal5  as Metal1                                                    1 um
+TopMetal1       the kit's 5 x 10 um box                                      3 um from the supply straps
+Activ           the kit's 3.4 um square, only outside the rows, around the  as the kit's fill rules
+                SRAMs and along the die edge, never over a cell
+==============  ===========================================================  ==========================================
+
+No fill goes on GatPoly, which meets its rule without it, or inside an SRAM's outline on Metal1 to Metal4, which the
+SRAM's LEF obstructs. TopMetal2 is the chip's layer and stays empty, so the kit's global TopMetal2 minimum of 25%
+(TM2.c) cannot be met by the block and stays open in its sign-off: the chip's straps and fill over the block must meet
+it. The fill itself passes the kit's filler rules (``make fill-rules``).
+
+Sign-off extracts parasitics from the database, which holds no fill, so the signed-off timing leaves the fill out. Its
+effect is measured by ``make fill-rc``: the fill is loaded into a copy of the final database as the wires of a
+grounded net, extracted with the flow's rules and timed in the cellular mode with sign-off's corner scaling. Grounded
+fill is the pessimistic bound, because real fill floats and couples in series. On release 1.0's layout (run 017) net
+capacitance rose by 14.3% in total (11.1% on the median net), the worst setup slack at the slow corner fell from
++0.484 to +0.193 ns, hold slack rose at both corners, the largest SRAM output load rose from 55.4 to 60.9 fF (limit
+64 fF), and the insertion delay from ``clk_a`` from 2.324 to 2.457 ns.
 
 12. Test
 ========

@@ -30,7 +30,7 @@ endef
 # ------------------------------------------------------------------------------
 # Held-net route, outputs and GDS of BUILD against the start DEF
 # ------------------------------------------------------------------------------
-# The GDS is streamed as flow.mk streams 6_final.gds.
+# The GDS is streamed and filled as flow.mk and fill.mk make 6_final.gds.
 define eco_route
 	$(call eco_step,$(1),2_held,ECO_BUILD=$(1) ECO_ROUTE_STEP=held $(ECO_OPENROAD) flow/eco_route.tcl)
 	@grep -h "^ECO" $(1)/2_held.log
@@ -39,7 +39,8 @@ define eco_route
 	$(call eco_step,$(1),3_outputs,ECO_BUILD=$(1) ECO_ROUTE_STEP=outputs $(ECO_OPENROAD) flow/eco_route.tcl)
 	@python3 eco/held_wires.py --start $(2) --eco $(1)/eco.def --nets $(1)/rerouted_nets.txt \
 	    > $(1)/3_held_wires.log 2>&1; status=$$?; cat $(1)/3_held_wires.log; exit $$status
-	$(call eco_step,$(1),4_gds,($(call stream_gds,$(1)/eco.def,$(1)/eco.gds,$(1))))
+	$(call eco_step,$(1),4_gds,($(call stream_gds,$(1)/eco.def,$(1)/eco_unfilled.gds,$(1))))
+	$(call fill_gds,$(1)/eco_unfilled.gds,$(1)/eco.gds)
 endef
 
 # ------------------------------------------------------------------------------

@@ -153,7 +153,9 @@ define stream_gds
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py && mv $(basename $(2))_stream.gds $(2)
 endef
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+# The streamed layout gets its fill (scripts/fill/fill.mk) as 6_final.gds,
+# which is signed off and handed off.
+$(FLOW_RESULTS)/6_unfilled.gds: $(FLOW_RESULTS)/6_final.odb
 	$(call flow_stage,6_gds,($(call stream_gds,$(FLOW_RESULTS)/6_final.def,$@,$(FLOW_RESULTS))))
 
 # ------------------------------------------------------------------------------

@@ -14,5 +14,8 @@ gds   = "build/flow/results/6_final.gds"
 
 # The kit's extra DRC rules run on one core for over an hour on this die; a
 # release of over 10,000 cells leaves them out, and every run prints that.
+# signoff/mannar_dif_extra.toml runs them once on a release's layout. The
+# density rules run on the filled GDS.
 [decks]
 extra_rules = false
+density     = true
