@@ -737,16 +737,14 @@ fill cannot reach inside, and the block carries the kit's fill on the layers who
 ``scripts/fill/fill.py`` adds it to the streamed GDS, in the top cell and on the kit's filler datatype, and the filled
 GDS is the one signed off and handed off. The fill on each layer is given in this table.
 
-==============  ===========================================================  ==========================================
-Layer           Fill                                                         Distance to drawn shapes
-==============  ===========================================================  ==========================================
-Metal1-Metal3   the kit's 5 x 2 um box, then narrower boxes down to 1 um     0.42 um, the kit's smallest, which Metal2
-                                                                             needs to reach 35%
-Metal4, Metal5  as Metal1                                                    1 um
-TopMetal1       the kit's 5 x 10 um box                                      3 um from the supply straps
-Activ           the kit's 3.4 um square, only outside the rows, around the  as the kit's fill rules
-                SRAMs and along the die edge, never over a cell
-==============  ===========================================================  ==========================================
+==============  =====================================================================================================  ============================================================
+Layer           Fill                                                                                                   Distance to drawn shapes
+==============  =====================================================================================================  ============================================================
+Metal1-Metal3   the kit's 5 x 2 um box, then narrower boxes down to 1 um                                               0.42 um, the kit's smallest, which Metal2 needs to reach 35%
+Metal4, Metal5  as Metal1                                                                                              1 um
+TopMetal1       the kit's 5 x 10 um box                                                                                3 um from the supply straps
+Activ           the kit's 3.4 um square, outside the rows, around the SRAMs and along the die edge, never over a cell  the kit's fill rules
+==============  =====================================================================================================  ============================================================
 
 No fill goes on GatPoly, which meets its rule without it, or inside an SRAM's outline on Metal1 to Metal4, which the
 SRAM's LEF obstructs. TopMetal2 is the chip's layer and stays empty, so the kit's global TopMetal2 minimum of 25%
