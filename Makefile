@@ -57,6 +57,8 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	FLOW_DB=$(SIGNOFF_DB) FLOW_SPEF=$(SIGNOFF_SPEF) openroad -no_init -exit -threads 4 scripts/clock/insertion.tcl
 	FLOW_DB=$(SIGNOFF_DB) FLOW_SPEF=$(SIGNOFF_SPEF) openroad -no_init -exit -threads 2 scripts/clock/pulse.tcl
+	FLOW_DB=$(SIGNOFF_DB) FLOW_SPEF=$(SIGNOFF_SPEF) openroad -no_init -exit -threads 2 scripts/clock/distortion.tcl \
+	    > $(FLOW_BUILD)/distortion.log 2>&1; status=$$?; grep -h "worst" $(FLOW_BUILD)/distortion.log; exit $$status
 	$(MAKE) scan-sim xcheck CHECKS_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) east-hold stage-figures
 
