@@ -11,8 +11,8 @@ Mannar-DIF design review
 ========
 
 The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan, and
-who worked concrete cases through it. The first review found R1 to R12, the second S1 to S6. Every row below was fixed
-in the specification. The last column names the testbench run (``test=...``), the script or the sign-off check that
+who worked concrete cases through it. The first review found R1 to R12, the second S1 to S6. The ECO provision of
+release 1.1 was reviewed once more and found E1 to E5. Every row below was fixed in the specification. The last column names the testbench run (``test=...``), the script or the sign-off check that
 covers the row.
 
 2. First review
@@ -83,3 +83,37 @@ S6    serious   Two consecutive samples with ``bucket_last``, the second an     
                 overrun, merged into one bit, so the point index advanced       index advances by it. Skipped points keep their contents.
                 once instead of twice.
 ====  ========  ==============================================================  ==============================================================  ===================================
+
+4. Review of the ECO provision
+==============================
+
+The ECO provision of release 1.1 (spare cells, an ECO stage that routes only the changed nets, and the base-layer
+record) was reviewed once by a reviewer who had the requirements, the whole plan and the released project. It found these faults,
+which were fixed in the specification, and minor ones that were taken into it: groups within about 150 um of every
+cell take 1.5% to 2.5% of the area, a metal-only change cannot add a diode so every group carries one, groups keep out
+of the clock switch and the east output registers, release 1.1 is a new layout that must meet every figure again, and
+the block's metal density was never checked.
+
+====  ========  ==============================================================  ==============================================================  ==============================================
+ID    Severity  Failing case                                                    Fix                                                             Covered by
+====  ========  ==============================================================  ==============================================================  ==============================================
+E1    serious   A floorplan that computes the die from the cell area over 0.53  The die is a fixed figure. Spares come after scan stitching     sign-off goal on the die; ``make flow-check``
+                grows by a row once spares of 1% are added, past the locked     and global placement, keep their own ties (at most 8 loads      (spare area, reach, keep-outs, chains) and
+                3,037,100 um2. Tie repair turns each group's two ties into      each), and are plain flops.                                     ``make floorplan-check-fault``; sign-off
+                about 25 cells, and scan replacement makes spare flops scan                                                                     structure check, run 020
+                flops that no chain takes.
+E2    serious   Routing an ECO of 36 nets incrementally rewrote all 37 clock    Unchanged nets are held as special wiring in a separate         trial ECO of run 021: ``eco/held_wires.py``
+                trunk and tree nets and left 26, then 3, open, so the ECO       routing session, and the new wiring is joined back in. The      and ``make eco-route-fault``,
+                stage rerouted every net and would reopen the signed-off        ECO's sign-off keeps the base layers, clock tree, pins and      ``nets_rerouted`` goal of 4 in
+                phase, hold and skew.                                           outline under ``[frozen]``.                                     ``signoff/mannar_dif_eco.toml``
+E3    serious   A spare flop with its clock pin tied has no place on the hand-  Spare flops join their domain's clock net before the tree is    ``scripts/clock/insertion.tcl``, ``pulse.tcl``
+                built tree, whose leaves are full at the fanout limit of 8;     built, so each gets a balanced leaf.                            and ``distortion.tcl`` with the 166 spare
+                joining higher up clocks it about 0.3 ns early.                                                                                 flops counted as sinks, run 020
+E4    serious   An ECO register driving an SRAM input needs up to 1.05 ns of    Every group has two delay cells, and groups within 80 um of an  the spare map of the hand-off
+                hold, and a spare ``buf_1`` gives 0.04 to 0.10 ns at the fast   SRAM pin edge four more.                                        (``mannar_dif.spares.txt``), run 020
+                corner, so an 8-bit path would take more than a dozen groups.
+E5    serious   The ECO's base-layer check compares a rebuilt start with its    The list of releases gives tool and kit versions and a digest   ``make base-check`` in ``eco-trial``, seen to
+                ECO. If the tools or the kit change between a release and its   of each GDS layer below Metal1, and a metal-only ECO stops      fail by ``make base-check-fault``;
+                ECO, the rebuild differs from the masks already made while      unless its start has the same digests.                          ``doc/releases.rst``
+                every check passes.
+====  ========  ==============================================================  ==============================================================  ==============================================

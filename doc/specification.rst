@@ -808,19 +808,26 @@ each at the slow, typical and fast corners of the PDK. The static drop is analyz
 11.3, which the configuration includes from ``signoff/mannar_dif.feeds.toml``. The project's own scripts cover what the
 command does not measure.
 
-======================================  ===========================================================
-Target                                  Script
-======================================  ===========================================================
-insertion delay and skew                ``scripts/clock/insertion.tcl``
-high and low phase of ``clk_core``      ``scripts/clock/pulse.tcl``
-floorplan, pins, macros, chains         ``scripts/flow_check/check_floorplan.tcl``
-scan shift through every chain          ``scripts/scan/scan_sim.py``
-control outputs after reset (4-state)   ``scripts/xcheck/xcheck.py``
-hand-off timing views                   ``scripts/handoff/check_model.tcl``
-hand-off abstract                       ``scripts/handoff/check_lef.tcl``
-hand-off constraints, read back         ``scripts/handoff/check_sdc.tcl``
-east window of the hand-off views       ``scripts/handoff/east_window.py``
-======================================  ===========================================================
+=======================================  =================================================================
+Target                                   Script
+=======================================  =================================================================
+insertion delay and skew                 ``scripts/clock/insertion.tcl``
+high and low phase of ``clk_core``       ``scripts/clock/pulse.tcl``
+duty-cycle distortion by stage           ``scripts/clock/distortion.tcl`` (report)
+floorplan, pins, macros, chains, spares  ``scripts/flow_check/check_floorplan.tcl``
+scan shift through every chain           ``scripts/scan/scan_sim.py``
+control outputs after reset (4-state)    ``scripts/xcheck/xcheck.py``
+hold at each east output                 ``scripts/timing/east_hold.py`` (report of the sign-off's timing)
+hand-off timing views                    ``scripts/handoff/check_model.tcl``
+hand-off abstract and antenna figures    ``scripts/handoff/check_lef.tcl``
+hand-off constraints, read back          ``scripts/handoff/check_sdc.tcl``
+east window of the hand-off views        ``scripts/handoff/east_window.py``
+spare map and utilization                ``scripts/handoff/spare_map.tcl``
+fill against the kit's filler rules      ``scripts/fill/fill_rules.py``
+base layers against a release            ``scripts/release/base_check.py``
+wiring of an ECO's unchanged nets        ``eco/held_wires.py``
+stage figures and machine of a build     ``scripts/runs/stage_figures.py`` (report)
+=======================================  =================================================================
 
 14.1 Flow margins
 -----------------
@@ -841,7 +848,36 @@ ECO start, slew and capacitance            20% of limit   an SRAM enable at 0.54
                                                           0.606 ns against 0.595 ns, run 013
 =========================================  =============  ========================================================
 
-An ECO round repairs on the extracted routes and then routes every net again from its guides, because an incremental
-detailed route rewrote the clock tree's nets and left some of them open (run 010). A wire-dominated slew grows with
+An ECO round of the flow repairs on the extracted routes and then routes every net again from its guides, because an
+incremental detailed route rewrote the clock tree's nets and left some of them open (run 010). It runs only before a
+release, when the routed design misses these margins. A wire-dominated slew grows with
 the square of sign-off's RC scaling, so the routed design is also held to every Liberty slew and capacitance limit
 less 20%, as ``repair_design`` counts it on the extracted routes.
+
+14.2 ECO of a release
+---------------------
+
+A change after a release is made on the release's own layout, rebuilt from its commit, and is signed off with
+``signoff/mannar_dif_eco.toml``, which holds the same limits and modes and a ``[frozen]`` table whose start is the
+release database. It keeps the logic (sizes, buffers and inverter pairs aside), the clock tree, the placement, the base
+layers, the pins and their order, and the outline, and holds TopMetal1 and TopMetal2 with their vias unchanged.
+
+=====  =====================================================================================================
+Step   Action
+=====  =====================================================================================================
+1      ``make base-check RELEASE=X`` compares the digests of the rebuilt GDS's base layers with the release's
+       (``doc/releases``) and stops the ECO on any difference, so that new metal fits the masks already made
+2      the ECO script changes the netlist on spare cells only, taking their inputs off the group's ties, and
+       writes the list of changed nets
+3      ``flow/eco_route.tcl`` reads the patched DEF in a scratch session, makes every other net a special net
+       with its exact shapes, and routes the changed nets alone on Metal2 to Metal5, repairing antennas by
+       a layer change or the group's spare diode
+4      ``eco/splice_def.py`` joins the new wiring into the patched DEF, and ``eco/held_wires.py`` fails on
+       any other net whose wiring differs from the start
+5      the database, netlist and GDS are built from that DEF, and the GDS is filled as in section 11.6
+=====  =====================================================================================================
+
+The router alone rewrites its neighbours and the clock trunks, and fixed wires or ``dont_touch`` do not stop it, hence
+the separate session. ``nets_rerouted`` of the ECO's sign-off must equal the nets that the ECO changed. ``make
+eco-trial`` shows the stage on a change of no function, two spare inverters put in series into a net with over 1 ns
+of setup and 0.3 ns of hold slack at both corners.
