@@ -60,7 +60,10 @@ def main():
         row = [figures.get(mode, {}).get(port) for mode in MODES]
         print(f"{port:<14} " + " ".join(f"{value:14.3f}" if value is not None else f"{'-':>14}" for value in row))
     for mode in figures:
-        worst = min(figures[mode].items(), key=lambda item: item[1])
+        east = [(port, figures[mode][port]) for port in EAST_PORTS if port in figures[mode]]
+        if not east:
+            continue
+        worst = min(east, key=lambda item: item[1])
         print(f"EAST_HOLD {mode} worst {worst[1]:.3f} ns at {worst[0]}")
     for failure in failures:
         print(f"FAIL east_hold: {failure}")
