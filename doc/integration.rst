@@ -26,7 +26,7 @@ its figures are named in section 9.
 ==============================  ================================================================================
 File                            Content
 ==============================  ================================================================================
-``mannar_dif.gds``              layout, with the eight SRAMs as references to the kit's cells
+``mannar_dif.gds``              layout with its fill, with the eight SRAMs as references to the kit's cells
 ``mannar_dif.lef``              abstract: outline, pins, obstructions (section 2.3)
 ``mannar_dif.v``                final netlist, flat, with scan chains, clock tree and hold cells
 ``mannar_dif_slow.spef``,       parasitics of the final layout for each RC corner of the sign-off (section 7.2)
@@ -37,6 +37,7 @@ File                            Content
 ``mannar_dif_shift.sdc``
 ``mannar_dif_MODE_CORNER.lib``  six Liberty timing views, cellular and general at slow, typ and fast (section 8)
 ``mannar_dif.scan_chains.txt``  the flops of each scan chain in shift order, from ``scan_in`` to ``scan_out``
+``mannar_dif.spares.txt``       every spare cell by instance, cell, place and, for a flop, clock domain
 ==============================  ================================================================================
 
 The views need the kit's standard-cell and SRAM libraries beside them: ``sg13g2_stdcell`` and the SRAM macros
@@ -52,6 +53,17 @@ The views need the kit's standard-cell and SRAM libraries beside them: ``sg13g2_
 The die is 2464.56 x 1232.28 um, twice as wide as tall, so that the block sits in the row of IF blocks between the
 downconverter (west) and its east neighbor. The core is 2441.28 x 1209.60 um, inset by 11.52 um east and west and
 11.34 um north and south. The outline is frozen with the RTL.
+
+The block carries the kit's fill on Metal1 to Metal5, TopMetal1 and Activ, because its LEF keeps the chip's fill out.
+TopMetal2 holds no shape of the block, so the chip's TopMetal2 straps and fill over the block must bring that layer to
+the kit's global minimum of 25% (rule TM2.c). The hand-off SPEF and the views leave the fill out. Measured as grounded
+wires on release 1.0's layout, the pessimistic bound, the fill added 14.3% of net capacitance and took 0.29 ns from
+the worst setup slack (specification section 11.6), so a chip-level extraction of the filled layout is advised.
+
+The block holds 83 groups of spare cells (1,487 cells, 2.0% of the logic area), fixed in place with their inputs tied
+to their own tie cells and their outputs open. Spare flops are clocked by the core clock, or by the control clock in
+three groups among the host registers, and are not in the scan chains. ``mannar_dif.spares.txt`` lists them. A change
+of function after tape-out can be made on Metal1 to Metal5 with them, as specification section 14.2 describes.
 
 The SRAMs lie along the edges, each with its signal pins facing the logic. Their place in the final layout is given in
 this table (lower-left and upper-right corners).
@@ -392,30 +404,31 @@ setup and hold of ``if_tdata[0]`` and ``if_tvalid``.
 9. Figures of the release run
 =============================
 
-The release run of release 1.0 (run 017) built the block from a clean checkout of the release commit with
-``make signoff`` and ``make handoff``. The sign-off gave SIGNOFF PASS, and the figures below come from it, from the
-project's own checks in the same run and from the hand-off checks. Slack is the worst over the slow, typical and fast
-corners.
+The release run of release 1.1 (run 020) built the block from a clean checkout of the release commit with
+``make signoff`` and ``make handoff``. The sign-off gave SIGNOFF OPEN: every check passed, and the one open item is the
+TopMetal2 density of section 2.1. The figures below come from the run, from the project's own checks in it and from
+the hand-off checks, beside those of release 1.0. Slack is the worst over the slow, typical and fast corners.
 
-========================================  ====================================  =====================
-Figure                                    Value                                 Limit
-========================================  ====================================  =====================
-setup slack, cellular / general / shift   +0.484 / +0.870 / +2.060 ns (slow)    0
-hold slack, cellular / general / shift    +0.113 / +0.032 / +0.071 ns (fast)    0
-insertion from ``clk_a`` / ``clk_b``      2.254 / 2.268 ns (slow)               2.7 ns, within 0.3 ns
-skew at the core registers                0.487 ns                              0.6 ns
-shortest core-clock phase, slow/typ/fast  4.006 / 4.032 / 4.041 ns              4.0 ns
-clock-switch test                         20 switches, 21,447 core cycles, all  50,000 cycles
-                                          traces matched
-static drop, worst net                    0.038% (262 feed points)              2%
-power, sustained sweep, typical           42.3 mW                               none
-die                                       2464.56 x 1232.28 um                  3,037,100 um2
-standard cells, utilization               73,218 cells, 58.4% of the core       none
-constraint read-back, 12 slacks           within 0.4 ps of the sign-off         5 ps
-Liberty views against flat timing         within 0.8 ps                         20 ps
-east window, smallest margin              0.132 ns (general, fast, early side)  0
-LEF check                                 every item passed                     none
-========================================  ====================================  =====================
+========================================  ==============================================  =====================================  =====================
+Figure                                    Release 1.1 (run 020)                           Release 1.0 (run 017)                  Limit
+========================================  ==============================================  =====================================  =====================
+setup slack, cellular / general / shift   +0.254 / +0.523 / +1.947 ns                     +0.484 / +0.870 / +2.060 ns            0
+hold slack, cellular / general / shift    +0.116 / +0.116 / +0.094 ns                     +0.113 / +0.032 / +0.071 ns            0
+hold at the east outputs, general, fast   +0.245 ns                                       +0.032 ns                              0
+insertion from ``clk_a`` / ``clk_b``      2.175 / 2.178 ns (slow)                         2.254 / 2.268 ns                       2.7 ns, within 0.3 ns
+skew at the core registers and SRAMs      0.520 ns                                        0.487 ns                               0.6 ns
+shortest core-clock phase, slow/typ/fast  4.043 / 4.051 / 4.058 ns                        4.006 / 4.032 / 4.041 ns               4.0 ns
+worst duty-cycle distortion, slow         32.9 ps                                         63 ps                                  40 ps
+clock-switch test                         20 switches, 21,447 cycles, all traces matched  the same                               50,000 cycles
+static drop, worst net                    0.041% (262 feed points)                        0.038%                                 2%
+power, sustained sweep, typical           43.7 mW                                         42.3 mW                                none
+die                                       2464.56 x 1232.28 um                            the same                               3,037,100 um2
+utilization, logic cells and SRAMs        58.4%, 59.1% with the spares                    58.4%                                  none
+constraint read-back, 12 slacks           within 0.1 ps of the sign-off                   within 0.4 ps                          5 ps
+east window, smallest margin              0.426 ns (fast, early side)                     0.132 ns                               0
+LEF check, antenna figures included       every item passed                               every item passed, no antenna figures  none
+========================================  ==============================================  =====================================  =====================
 
-The sign-off ran the kit's DRC deck without its extra rules and without metal density, and it treats the SRAMs as the
-kit's black boxes in DRC and LVS. The drop figure holds for the TopMetal2 rows of section 3.
+The sign-off ran the kit's DRC deck with its density rules on the filled GDS, and the kit's extra rules ran once on the
+same layout (run 022). It treats the SRAMs as the kit's black boxes in DRC and LVS. The drop figure holds for the
+TopMetal2 rows of section 3.

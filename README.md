@@ -5,93 +5,109 @@ log-video detector, trace store with max hold and averaging, and an ACLR and emi
 host port. It is one flat hardened block, `mannar_dif`, on IHP SG13G2, timed at 122.88 MHz (cellular mode) and
 100 MHz (general mode) with a scan-shift mode, and holds eight SRAMs of the PDK.
 
-![Floorplan of mannar_dif: SRAMs at the west, north and east edges, pin groups by edge, standard-cell density between them](doc/figures/layout.png)
+![Floorplan of mannar_dif: SRAMs at the west, north and east edges, pin groups by edge, spare-cell groups over the standard-cell density](doc/figures/layout.png)
 
-Floorplan of the final layout of run 014 (die 2464.56 x 1232.28 um): the eight SRAMs with their instance names and
-signal-pin edges, the signal pins by edge and port group, and the standard-cell density as a tone; routing is left out.
-[doc/figures/layout_density.png](doc/figures/layout_density.png) shows placement and routing density. Both are drawn
-by `make picture` from the final database.
+Floorplan of the final layout of release 1.1 (run 020, die 2464.56 x 1232.28 um): the eight SRAMs with their instance
+names and signal-pin edges, the signal pins by edge and port group, the 83 spare-cell groups, and the standard-cell
+density as a tone; routing and fill are left out. [doc/figures/layout_density.png](doc/figures/layout_density.png)
+shows placement and routing density. Both are drawn by `make picture` from the final database.
 
-## Release 1.0
+## Releases
 
-This is release 1.0 of `mannar_dif`: commit 946d944, tagged `v1.0`. Its release run (run 017) built that commit from a
-clean checkout inside the project folder with an empty build folder: `make signoff` gave SIGNOFF PASS with 30 checks
-passed (lock, goals and record among them; four had nothing to judge) in the cellular, general and shift modes at the
-slow, typical and fast corners, the project's own checks passed, and `make handoff` wrote every hand-off view and
-passed every check of them, in 69 minutes in all ([runs/017-release.rst](runs/017-release.rst)). `signoff/pending` is
-empty. The RTL is frozen at commit ee94a32, and the layout is that of runs 014 to 017, which repeat each other exactly.
+Releases are named by commit, because a tag does not travel with the branch. The [list of releases](doc/releases.rst)
+gives each with its run, its tool and kit versions and the digests of its base layers.
+
+| Release | Commit | Release run | Content |
+|---|---|---|---|
+| 1.1 | d84d57f | 020 | spare cells, ECO stage that routes only the changed nets, fill, LEF antenna figures, clock distortion at its cause, a placement that repeats on any machine; RTL unchanged |
+| 1.0 | 946d944 (tagged `v1.0`) | 017 | first signed-off layout and hand-off views |
+
+Release 1.1 was built by run 020 from a clean checkout of commit d84d57f inside the project folder with an empty build
+folder, with `make signoff` and `make handoff` on 8 flow threads ([runs/020-release.rst](runs/020-release.rst)). The
+sign-off gave **SIGNOFF OPEN**, not SIGNOFF PASS: every check passed in the cellular, general and shift modes at the
+slow, typical and fast corners, and the one open item is the kit's global TopMetal2 density rule (TM2.c), which the
+block cannot meet because TopMetal2 is the chip's layer (`signoff/pending`). The project's own checks and every
+hand-off check passed. The RTL is frozen at commit ee94a32, as in release 1.0. Runs 019 and 020 wrote the same DEF on
+this machine (AMD EPYC, 15 cores).
 
 ## Targets and results
 
-Each figure names the run that gave it; runs are recorded in [runs/](runs/README.rst). Run 017 is the release run;
-the worst SRAM slew and load were read from run 014's reports, whose layout is the same.
+Each figure names the run that gave it; runs are recorded in [runs/](runs/README.rst).
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Throughput at the widest RBW | 4.0 cycles a sample | 4.000 | 017, bench `test=workload` | met |
-| Latency, west register to east register | 22 edges | 21 | 017, bench `test=workload` | met |
-| Clock-switch test | 20 switches between sweeps, traces match, under 50,000 core cycles, phase 4.0 ns | 20 switches, each followed by a matching sweep; 21,447 cycles; 4.069 ns; RTL, synthesized and final netlists | 017, [switch test results](doc/switch_test.rst) | met |
-| Shortest core-clock phase, static timing | 4.0 ns | 4.006 / 4.032 / 4.041 ns (slow / typ / fast) | 017, `scripts/clock/pulse.tcl` | met |
-| Insertion delay from clk_a / clk_b | 2.7 ns | 2.254 / 2.268 ns | 017, `scripts/clock/insertion.tcl` | met |
-| Insertion of the two pins within | 0.3 ns | 0.014 ns | 017 | met |
-| Skew at core sinks | 0.6 ns | 0.487 ns | 017 | met |
-| Setup, every mode and corner | 0 ns | +0.484 ns (cellular, slow) | 017, sign-off | met |
-| Hold, every mode and corner | 0 ns | +0.032 ns (general, fast, `vid_user[1]`) | 017, sign-off | met |
-| Slew, capacitance, fanout | Liberty | worst SRAM input 0.476 ns (0.595), SRAM output 55.4 fF (64) | 014, sign-off | met |
-| Routing, LVS, parasitics | clean | clean | 017, sign-off | met |
-| DRC (kit deck, without the extra rules) | clean | 0 | 017, sign-off | met, see below |
-| Antennas | clean | 0 | 017, sign-off | met |
-| Static IR drop | 2% per rail | 0.038% (262 feed points) | 017, sign-off | met, see below |
-| Power at the sustained sweep | | 42.3 mW (typical corner) | 017, sign-off | |
-| Outline | 2:1, 53% start; at most 3,037,100 um2 | 2464.56 x 1232.28 um (3,037,028 um2), 52.8% start, 58.4% final | 017, sign-off goal | met |
-| Size | planned 57,300 logic cells (specification 1.1) | 57,300 logic cells, buffers and ties aside | 017, sign-off | as planned |
-| Scan chains | 7 balanced within 10%, 1 control | 1,039-1,040 flops, 181; shift simulation passes | 017, `make scan-sim` | met |
-| Four-state outputs after reset | no X | 5 port groups clean | 017, `make xcheck` | met |
-| Coverage | 90% lines and branches | 99.09% / 98.60% | 017, sign-off | met |
-| Mutants | 85% (70% control) | 93.3% / 80% | 017, sign-off | met |
-| Hand-off constraints read back | sign-off's slack within 5 ps | 12 slacks within 0.4 ps | 017, `make handoff` | met |
-| Hand-off views against flat timing | 20 ps | 0.8 ps | 017, `make handoff` | met |
+| Target | Limit | Release 1.1 | Release 1.0 | Run | State |
+|---|---|---|---|---|---|
+| Throughput at the widest RBW | 4.0 cycles a sample | 4.000 | 4.000 | 020, bench `test=workload` | met |
+| Latency, west register to east register | 22 edges | 21 | 21 | 020, bench `test=workload` | met |
+| Clock-switch test | 20 switches, traces match, under 50,000 cycles, phase 4.0 ns | 20 switches, 21,447 cycles, 4.069 ns | the same | 020, [switch test results](doc/switch_test.rst) | met |
+| Shortest core-clock phase, static timing | 4.0 ns (4.029 ns with the 40 ps distortion budget) | 4.043 / 4.051 / 4.058 ns | 4.006 / 4.032 / 4.041 ns | 020, `scripts/clock/pulse.tcl` | met |
+| Duty-cycle distortion, worst, slow | 40 ps budget | 26.3 / 32.9 ps (clk_a / clk_b) | 63 ps | 020, `scripts/clock/distortion.tcl` | met |
+| Insertion delay from clk_a / clk_b | 2.7 ns | 2.175 / 2.178 ns | 2.254 / 2.268 ns | 020, `scripts/clock/insertion.tcl` | met |
+| Insertion of the two pins within | 0.3 ns | 0.003 ns | 0.014 ns | 020 | met |
+| Skew at core sinks, spare flops included | 0.6 ns | 0.520 ns (7,455 sinks) | 0.487 ns | 020 | met |
+| Setup, every mode and corner | 0 ns | +0.254 ns (cellular, slow) | +0.484 ns | 020, sign-off | met |
+| Hold, every mode and corner | 0 ns | +0.094 ns (shift, fast) | +0.032 ns | 020, sign-off | met |
+| Hold at the east outputs, fast | 0 ns | +0.245 ns (general, `vid_user[1]` and others) | +0.032 ns | 020, `make east-hold` | met |
+| Slew, capacitance, fanout | Liberty | clean | clean | 020, sign-off | met |
+| Routing, LVS, parasitics, antennas | clean | clean | clean | 020, sign-off | met |
+| DRC, kit deck | clean | 0 markers | 0 | 020, sign-off | met |
+| DRC, the kit's extra rules | clean | 0 markers | not run | 022 | met |
+| Density, the kit's rules on the filled GDS | clean | every rule but TM2.c (TopMetal2 0% against 25%) | not run | 020, sign-off | open |
+| Static IR drop | 2% per rail | 0.041% (262 feed points) | 0.038% | 020, sign-off | met |
+| Power at the sustained sweep | | 43.7 mW (typical corner) | 42.3 mW | 020, sign-off | |
+| Outline | 2:1, 53% start; at most 3,037,100 um2 | 2464.56 x 1232.28 um (3,037,028 um2) | the same | 020, sign-off goal | met |
+| Utilization of the core | 53% start | 58.4% logic cells and SRAMs, 59.1% with the spares | 58.4% | 020, `scripts/handoff/spare_map.tcl` | |
+| Size | planned 57,300 logic cells | 57,300 logic cells, and 1,487 spare cells (22,174 um2, 2.0% of the logic area) apart | 57,300, no spares | 020, sign-off | as planned |
+| Spare reach | every cell within about 150 um of a group | 148 um | none | 020, `make flow-check` | met |
+| Scan chains | 7 balanced within 10%, 1 control | 1,039-1,040 flops, 181; shift simulation passes | the same | 020, `make scan-sim` | met |
+| Four-state outputs after reset | no X | 5 port groups clean | the same | 020, `make xcheck` | met |
+| Coverage | 90% lines and branches | 99.09% / 98.59% | 99.09% / 98.60% | 020, sign-off | met |
+| Mutants | 85% (70% control) | 93.3% / 80% | the same | 020, sign-off | met |
+| Trial ECO, nets rerouted | the nets changed (4) | 4, with 73,422 other nets held | whole design | 021 | met |
+| Hand-off constraints read back | sign-off's slack within 5 ps | 12 slacks within 0.1 ps | within 0.4 ps | 020, `make handoff` | met |
+| East window, smallest margin | 0 | 0.426 ns (cellular and general, fast) | 0.132 ns | 020, `make handoff` | met |
 
 The first plan estimated about 32,000 logic cells. The frozen design has 57,300, because `LANES` = 2 is needed for eight
 taps at four core cycles a sample (one lane gives only four), and because the channel-power result file of two banks
-is 2,048 flops. Section 1.1 of the specification gives the size by unit, from unit syntheses of the frozen RTL
-(`make unit-size`), and makes the frozen design's size the planned one.
+is 2,048 flops. Section 1.1 of the specification gives the size by unit.
 
 ## What is closed and what is open
 
-Closed at this release: sign-off in all three modes at every corner under the locked limits and the outline goal; the
-switch test with a compared sweep after each of twenty switches, in RTL and on both netlists; the worst setup, hold and
-trace read-modify-write paths on record (runs/014-signoff-pass.rst); the port clocks and mode case analysis of the
-Liberty views taken from the mode constraints themselves; stand-alone hand-off constraints, parasitics for every RC
-corner, a checked LEF and the integration notes.
+Closed at release 1.1: the spare cells, in the flow and the hand-off (`mannar_dif.spares.txt`), clocked as sinks of the
+tree; an ECO stage that routes only the changed nets with every other net held, shown by a trial ECO of no function
+and its own sign-off with `[frozen]`; base-layer digests of each release and a check that stops a metal-only ECO on a
+changed base layer; the kit's fill and density rules; the kit's extra DRC rules; antenna figures on every LEF pin;
+the east hold delays kept through every repair; the clock distortion within its 40 ps budget at its cause; a
+placement that no longer depends on the machine's memory layout.
 
 Open, each with its figure and cause:
 
-- DRC ran the kit's KLayout deck without its extra rules (`[decks] extra_rules = false`, which run for over an hour on
-  one core at this size) and without metal density, which the sign-off command does not check. The SRAMs are the
-  kit's black boxes in DRC and LVS.
-- The static drop of 0.038% holds for the chip's TopMetal2 straps crossing the block's TopMetal1 pins in rows 300 um
-  apart (specification section 11.3); a coarser chip grid needs the analysis again at the top.
-- Power (42.3 mW) leaves out glitches, because its activity comes from a simulation without cell delays.
-- Hold at `vid_user[1]` is +0.032 ns in the general mode at the fast corner. The flow's global-route setup repair
-  removed one of its three east delay cells; restoring it would add about 0.25 ns of hold for about 0.6 ns of the port's
-  1.7 ns of setup slack (runs/014-signoff-pass.rst). The signed-off layout is not changed for it.
-- The pin-to-switch segment of the insertion budget takes 0.663 / 0.677 ns (clk_a / clk_b, run 014) against the plan's
-  0.65 ns; the total insertion of 2.254 / 2.268 ns is within its 2.7 ns.
-- The hand-off LEF has no antenna figures for its pins, so a chip-level antenna check cannot count the block's side of
-  a net that joins a block pin.
+- **Not signed off: TopMetal2 density.** The kit's rule TM2.c asks for 25% TopMetal2 over the whole layout, and the
+  block has 0%, because TopMetal2 is the chip's layer and stays free in the LEF. The chip's straps and fill over the
+  block must meet it. It stands in `signoff/pending`, so release 1.1 is SIGNOFF OPEN rather than SIGNOFF PASS.
+- Fill is in the GDS only, and the sign-off extracts the database, so the signed-off timing leaves it out. Measured as
+  grounded wires on release 1.0's layout, the pessimistic bound, it took the worst setup slack from +0.484 to
+  +0.193 ns (specification section 11.6). On release 1.1, whose setup slack is +0.254 ns, the same bound would be
+  about zero, so the chip team should extract the filled layout before tape-out.
+- The trial ECO's sign-off fails its record check on its first run, which writes the row (run 021).
+- A rebuild on another machine was reproduced here by placing the clock switch in a predicted order, not by a second
+  machine. The stages from antenna repair on were not rerun under varied thread counts.
+- The releases do not carry their routed layout in the repository, because committed routed databases and GDS are out
+  of the project's scope. An ECO of a release rebuilds its layout from the release commit and stops unless the base
+  layers match the release's digests.
+- Release 1.0's KLayout, flow-script and kit versions were not recorded by its run; the list of releases gives this
+  machine's.
+- The static drop holds for TopMetal2 rows 300 um apart (specification section 11.3); a coarser chip grid needs the
+  analysis again at the top.
+- Power (43.7 mW) leaves out glitches, because its activity comes from a simulation without cell delays.
+- Skew rose from 0.487 to 0.520 ns, because the inverters behind the clock gates sit among their registers.
 - Capture in test mode is not a sign-off mode; the integration notes (section 6) say what the chip's test constraints
   must cover.
-- The hand-off constraints use one reference register for each clock's port budgets at all corners, where the sign-off
-  picks one at each corner; port-path slack differs from the sign-off's by 3.4 ps at most (integration notes 7.1).
-- An ECO round routes the whole design again, which took 70 minutes with its antenna rounds in a trial on run 013.
+- The hand-off constraints use one reference register for each clock's port budgets at all corners (integration notes
+  7.1).
+- The SRAMs are the kit's black boxes in DRC and LVS.
 
-Area to recover after release (RTL changes, not made): `mag_squared` already splits each 24-bit square into two 12-bit
-halves and forms their cross product once, but builds each half square as a full partial-product array. A folded
-squarer would save about 1,300 logic cells (12,300 um2), from a trial synthesis of the unit alone with the variant
-matched against the RTL in simulation. One shared carry-save tree module in place of the six trees written
-out in `mac_lane`, `log_convert`, `trace_detect` and `video_filter` saves no cells in trial syntheses (within 50 cells
-either way) and would only remove about 150 lines of repeated code.
+Area to recover after release (RTL changes, not made): a folded squarer in `mag_squared` would save about 1,300 logic
+cells (12,300 um2), from a trial synthesis of the unit alone.
 
 ## Hand-off
 
@@ -99,16 +115,19 @@ either way) and would only remove about 150 lines of repeated code.
 
 | File | Content | Check |
 |---|---|---|
-| `mannar_dif.gds` | layout | sign-off DRC and LVS |
-| `mannar_dif.lef` | abstract, obstructions with the pins cut out | `scripts/handoff/check_lef.tcl` |
-| `mannar_dif.v` | final netlist | sign-off equivalence and gate simulation |
-| `mannar_dif_{slow,typ,fast}.spef` | parasitics for each RC corner | typ equals the sign-off's extraction |
+| `mannar_dif.gds` | layout with its fill | sign-off DRC, density and LVS |
+| `mannar_dif.lef` | abstract, obstructions with the pins cut out, antenna figures on every signal pin | `scripts/handoff/check_lef.tcl` |
+| `mannar_dif.v` | final netlist, spares included | sign-off equivalence and gate simulation |
+| `mannar_dif_{slow,typ,fast}.spef` | parasitics for each RC corner, without the fill | typ equals the sign-off's extraction |
 | `mannar_dif_{cellular,general,shift}.sdc` | stand-alone constraints of each mode | `scripts/handoff/check_sdc.tcl`, read back in a fresh timer |
 | `mannar_dif_{cellular,general}_{slow,typ,fast}.lib` | Liberty views | `scripts/handoff/check_model.tcl`, and the east window |
 | `mannar_dif.scan_chains.txt` | scan chain order | |
+| `mannar_dif.spares.txt` | every spare by instance, cell, place and, for a flop, clock domain | `scripts/handoff/spare_map.tcl` |
 
 The [integration notes](doc/integration.rst) describe pins, supply, clocks and the switch procedure, resets, test, the
-views and the figures, and the [clock-switch test results](doc/switch_test.rst) give every switch of the test.
+views, the spares and the figures, and the [clock-switch test results](doc/switch_test.rst) give every switch of the
+test. A change after release follows specification section 14.2: `make eco-trial` and the ECO's own sign-off
+configuration `signoff/mannar_dif_eco.toml`.
 
 ## Layout of the repository
 
@@ -121,7 +140,8 @@ views and the figures, and the [clock-switch test results](doc/switch_test.rst) 
 | `tests/cases/` | cases generated by the model, and the bad inputs that the project's checks must refuse |
 | `sdc/` | constraints by mode, their shared parts, and the flow's constraints |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages, hand-off included |
-| `scripts/` | own checks and reports: clock, scan, four-state, hand-off, size, timing paths, switch report, picture |
+| `scripts/` | own checks and reports: clock, scan, four-state, hand-off, size, timing paths, switch report, picture, fill, releases, stage figures |
+| `eco/` | ECO scripts: held-net splice and comparison, and the trial ECO |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs and a record of each |
 
@@ -138,13 +158,18 @@ make ci
 ```
 
 This runs the model's self-checks and regenerates the cases, `signoff run signoff/mannar_dif.toml --only
-lock,design,bench,coverage,mutants`, synthesis, floorplan and global placement, the floorplan and scan check, a check
-that the supply feed points of the sign-off configuration match the power grid, and `signoff run --early` on the placed
-database.
+lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement and the spare cells, the floorplan, spare
+and scan check and its bad input, a check that the supply feed points of the sign-off configuration match the power
+grid, and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds the whole layout from a clean checkout, runs the sign-off command in full and then the
-project's own checks (insertion and skew, core-clock phases, scan shift simulation, four-state reset check). `make
-handoff` then writes and checks the hand-off views. `make switch-report SWITCH_RUN=NNN` writes the switch test results
-from a sign-off run's logs, `make unit-size` the size table, and `make picture` the layout pictures. The project's own
-checks are each seen to fail on bad inputs: `make lef-check-cases`, `handoff-sdc-fault`, `east-window-fault`,
-`switch-report-fault`, `scan-sim-fault` and `xcheck-fault`.
+`make signoff` rebuilds the whole layout from a clean checkout, fills its GDS, runs the sign-off command in full and
+then the project's own checks and reports (insertion and skew, core-clock phases and distortion, scan shift
+simulation, four-state reset check, east-output hold, stage figures and machine). `make handoff` then writes and
+checks the hand-off views. `make eco-trial` runs the trial ECO on the final layout after the base-layer check, and
+`signoff run signoff/mannar_dif_eco.toml` signs it off; `signoff run signoff/mannar_dif_extra.toml --only drc` runs the
+kit's extra DRC rules. `make release-versions` and `make release-record` fill the list of releases. `make
+switch-report SWITCH_RUN=NNN` writes the switch test results from a sign-off run's logs, `make unit-size` the size
+table, `make fill-rc` the fill's effect on timing, and `make picture` the layout pictures. The project's own checks
+are each seen to fail on bad inputs: `make lef-check-cases`, `handoff-sdc-fault`, `east-window-fault`,
+`switch-report-fault`, `scan-sim-fault`, `xcheck-fault`, `floorplan-check-fault`, `east-hold-fault`,
+`eco-route-fault`, `base-check-fault` and `fill-rules-fault`.
