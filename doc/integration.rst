@@ -414,7 +414,7 @@ Figure                                    Release 1.1 (run 020)                 
 ========================================  ==============================================  =====================================  =====================
 setup slack, cellular / general / shift   +0.254 / +0.523 / +1.947 ns                     +0.484 / +0.870 / +2.060 ns            0
 hold slack, cellular / general / shift    +0.116 / +0.116 / +0.094 ns                     +0.113 / +0.032 / +0.071 ns            0
-hold at the east outputs, general, fast   +0.245 ns                                       +0.032 ns                              0
+hold at the east outputs, general, fast   +0.194 ns                                       +0.032 ns                              0
 insertion from ``clk_a`` / ``clk_b``      2.175 / 2.178 ns (slow)                         2.254 / 2.268 ns                       2.7 ns, within 0.3 ns
 skew at the core registers and SRAMs      0.520 ns                                        0.487 ns                               0.6 ns
 shortest core-clock phase, slow/typ/fast  4.043 / 4.051 / 4.058 ns                        4.006 / 4.032 / 4.041 ns               4.0 ns
@@ -425,7 +425,7 @@ power, sustained sweep, typical           43.7 mW                               
 die                                       2464.56 x 1232.28 um                            the same                               3,037,100 um2
 utilization, logic cells and SRAMs        58.4%, 59.1% with the spares                    58.4%                                  none
 constraint read-back, 12 slacks           within 0.1 ps of the sign-off                   within 0.4 ps                          5 ps
-east window, smallest margin              0.426 ns (fast, early side)                     0.132 ns                               0
+east window, smallest margin              0.326 ns (general, fast, early side)                     0.132 ns                               0
 LEF check, antenna figures included       every item passed                               every item passed, no antenna figures  none
 ========================================  ==============================================  =====================================  =====================
 

@@ -21,9 +21,9 @@ The releases are listed in this table.
 Release  Commit                       Release run     Content
 =======  ===========================  ==============  ===============================================================
 1.0      946d944 (tagged ``v1.0``)    017             first release: signed-off layout and hand-off views
-1.1      to be entered (section 3)    to be entered   planned: spare cells, an ECO stage that routes only changed
-                                                      nets, fill, antenna figures in the LEF, extra DRC rules; RTL
-                                                      unchanged
+1.1      d84d57f                      020             spare cells, an ECO stage that routes only changed nets, fill
+                                                      and density rules, antenna figures in the LEF, extra DRC
+                                                      rules, clock distortion at its cause; RTL unchanged
 =======  ===========================  ==============  ===============================================================
 
 2. Release 1.0
@@ -84,26 +84,51 @@ the same file. Five of the 23 layers hold shapes. The file is included here as g
 3. Release 1.1
 ==============
 
-Release 1.1 is not built yet. Its row in section 1 and the fields below are to be entered from its release run. The
-content given in section 1 is the plan for it.
+3.1 Build and sign-off
+----------------------
 
-=======================  ====================================================================================
-Field                    Entry
-=======================  ====================================================================================
-Commit                   to be entered
-Release run              to be entered
-Sign-off                 to be entered
-Changes against 1.0      to be entered
-OpenROAD                 to be entered from ``make release-versions`` in the release run
-Yosys                    to be entered from ``make release-versions`` in the release run
-KLayout                  to be entered from ``make release-versions`` in the release run
-OpenROAD-flow-scripts    to be entered from ``make release-versions`` in the release run
-IHP SG13G2 kit           to be entered from ``make release-versions`` in the release run
-Base layers              to be written by ``make release-record RELEASE=1.1 RELEASE_RUN=NNN``
-=======================  ====================================================================================
+Release 1.1 is commit ``d84d57f31860e3fc856ac13d7dcacc4affe16af2``, with the RTL frozen at ``ee94a32`` as in release
+1.0. Run 020 built it on 2026-12-23 from a clean checkout with an empty build folder, with ``make signoff`` and ``make
+handoff`` on 8 flow threads. The sign-off command (version 1.6d) gave SIGNOFF OPEN: 28 checks passed in the cellular,
+general and shift modes, and the drc check passed every rule but the kit's global TopMetal2 density (TM2.c), which
+the block cannot meet because TopMetal2 is the chip's layer. The release is therefore not signed off, and that item
+stands in ``signoff/pending``. The project's checks passed, and every hand-off view passed its check. The record of the
+run is "Run 020: release 1.1".
 
-If the fill of release 1.1 puts shapes on Activ or GatPoly (datatype 22), those shapes are base layers, and an ECO of
-1.1 must keep them as well.
+Against release 1.0 it adds 83 groups of spare cells, an ECO stage that routes only the changed nets (shown by run
+021), the kit's fill with its density rules, antenna figures in the LEF, and a clock tree whose duty-cycle distortion
+is 32.9 ps against 63 ps. The clock switch is placed in an order that no longer depends on the machine, and the east
+output delay cells are kept through every repair. The layout is new, so every figure was met again (README).
+
+3.2 Tools and kit
+-----------------
+
+``make release-versions`` read these versions on the machine of run 020 after the run.
+
+======================  ======================================================================
+Tool or kit             Version
+======================  ======================================================================
+OpenROAD                26Q2
+Yosys                   0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0)
+KLayout                 0.30.8
+OpenROAD-flow-scripts   no version in ``$FLOW_HOME``, tree SHA-256
+                        ``2570f82796428bba99d4f0d0aa175f2cb9a9dc4db2a9f4fd84988778ae748ff1``
+                        over 595 files
+IHP SG13G2 kit          no version in ``$PDK_ROOT/ihp-sg13g2``, tree SHA-256
+                        ``9ff9c15c6819bb4211e7bb77d530e5423f8680b1c7c68837fc7dd5410117118c``
+                        over 1090 files
+======================  ======================================================================
+
+3.3 Base layers
+---------------
+
+The digests were written from run 020's ``build/flow/results/6_final.gds``, the filled GDS that the sign-off read and
+the hand-off copied, by ``make release-record RELEASE=1.1 RELEASE_RUN=020``. The Activ fill (``Activ.filler``, 1/22)
+is a base layer, so an ECO of release 1.1 must keep it too. The GDS of run 019, a rebuild of the same flow, gave the
+same digests (``make base-check RELEASE=1.1``, 23 passed).
+
+.. include:: releases/1.1.digests
+   :literal:
 
 4. Base-layer digests
 =====================

@@ -11,9 +11,9 @@ Every run that decided something has a record in this folder. The table gives th
 figures. Setup and hold are the worst slack in the cellular mode at the slow and fast corner, from the flow's own
 timing with estimated parasitics unless a row says otherwise.
 
-=====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =========================
+=====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =================================
 Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)     Overflow    DRC     Area (um2)  Record
-=====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =========================
+=====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =================================
 001    648751a (working tree)     synthesis       n/a       n/a        n/a           n/a         n/a     1,327,974   ``001-first-synthesis.rst``
 002    648751a (working tree)     placement       -0.95     -17.44     not repaired  n/a         n/a     1,589,397   ``002-first-placement.rst``
 003    648751a (working tree)     trial tree      n/a       n/a        -2.09         n/a         n/a     n/a         ``002-first-placement.rst``
@@ -31,8 +31,17 @@ Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)
 015    10cbdb1 (clean clone)      sign-off pass   +0.484    0          +0.032        0           0       1,114,380   ``014-signoff-pass.rst``
 016    92cb80d (run 014 layout)   sign-off pass   +0.484    0          +0.032        0           0       1,114,380   ``016-closure-signoff.rst``
 017    946d944 (v1.0, clean)      release         +0.484    0          +0.032        0           0       1,114,380   ``017-release.rst``
-=====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =========================
+018    226b983                    sign-off        +0.235    0          +0.092        0           0       1,136,820   ``018-spares-first-build.rst``
+019    86d1a85                    sign-off        +0.254    0          +0.094        0           0       1,135,265   ``019-distortion-determinism.rst``
+020    d84d57f (1.1, clean)       release         +0.254    0          +0.094        0           0       1,135,265   ``020-release.rst``
+021    d84d57f, trial ECO         ECO sign-off    +0.254    0          +0.094        0           0       1,135,265   ``021-trial-eco.rst``
+022    run 019's layout           extra DRC       n/a       n/a        n/a           n/a         n/a     n/a         ``022-extra-rules.rst``
+=====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =================================
 
 Area is the standard-cell area with buffers for synthesis, the design area with the SRAMs for placement, and the
 standard-cell area for the sign-off runs. From run 009 on, the figures are the sign-off command's, over every mode and
 corner. Run 009 counts its 37 minimum-area markers under DRC of the router's checker, while the KLayout deck found none.
+
+From run 018 on, each record names the machine that ran it and gives the figures of each stage from
+``make stage-figures``, so that a rebuild elsewhere can be compared stage by stage. Runs 018 to 022 ran on an AMD EPYC
+with 15 cores.

@@ -46,7 +46,7 @@ Each figure names the run that gave it; runs are recorded in [runs/](runs/README
 | Skew at core sinks, spare flops included | 0.6 ns | 0.520 ns (7,455 sinks) | 0.487 ns | 020 | met |
 | Setup, every mode and corner | 0 ns | +0.254 ns (cellular, slow) | +0.484 ns | 020, sign-off | met |
 | Hold, every mode and corner | 0 ns | +0.094 ns (shift, fast) | +0.032 ns | 020, sign-off | met |
-| Hold at the east outputs, fast | 0 ns | +0.245 ns (general, `vid_user[1]` and others) | +0.032 ns | 020, `make east-hold` | met |
+| Hold at the east outputs, fast | 0 ns | +0.194 ns (general, `vid_data[5]`), every `vid_*` port kept its three delay cells | +0.032 ns | 020, `make east-hold` | met |
 | Slew, capacitance, fanout | Liberty | clean | clean | 020, sign-off | met |
 | Routing, LVS, parasitics, antennas | clean | clean | clean | 020, sign-off | met |
 | DRC, kit deck | clean | 0 markers | 0 | 020, sign-off | met |
@@ -64,7 +64,7 @@ Each figure names the run that gave it; runs are recorded in [runs/](runs/README
 | Mutants | 85% (70% control) | 93.3% / 80% | the same | 020, sign-off | met |
 | Trial ECO, nets rerouted | the nets changed (4) | 4, with 73,422 other nets held | whole design | 021 | met |
 | Hand-off constraints read back | sign-off's slack within 5 ps | 12 slacks within 0.1 ps | within 0.4 ps | 020, `make handoff` | met |
-| East window, smallest margin | 0 | 0.426 ns (cellular and general, fast) | 0.132 ns | 020, `make handoff` | met |
+| East window, smallest margin | 0 | 0.326 ns (general, fast, early side) | 0.132 ns | 020, `make handoff` | met |
 
 The first plan estimated about 32,000 logic cells. The frozen design has 57,300, because `LANES` = 2 is needed for eight
 taps at four core cycles a sample (one lane gives only four), and because the channel-power result file of two banks
