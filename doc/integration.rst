@@ -57,8 +57,9 @@ downconverter (west) and its east neighbor. The core is 2441.28 x 1209.60 um, in
 The block carries the kit's fill on Metal1 to Metal5, TopMetal1 and Activ, because its LEF keeps the chip's fill out.
 TopMetal2 holds no shape of the block, so the chip's TopMetal2 straps and fill over the block must bring that layer to
 the kit's global minimum of 25% (rule TM2.c). The hand-off SPEF and the views leave the fill out. Measured as grounded
-wires on release 1.0's layout, the pessimistic bound, the fill added 14.3% of net capacitance and took 0.29 ns from
-the worst setup slack (specification section 11.6), so a chip-level extraction of the filled layout is advised.
+wires on release 1.1's layout, the pessimistic bound, the fill added 14.1% of net capacitance and took the worst setup
+slack from +0.254 to +0.077 ns at the slow corner (specification section 11.6), so a chip-level extraction of the
+filled layout is advised.
 
 The block holds 83 groups of spare cells (1,487 cells, 2.0% of the logic area), fixed in place with their inputs tied
 to their own tie cells and their outputs open. Spare flops are clocked by the core clock, or by the control clock in

@@ -754,10 +754,11 @@ it. The fill itself passes the kit's filler rules (``make fill-rules``).
 Sign-off extracts parasitics from the database, which holds no fill, so the signed-off timing leaves the fill out. Its
 effect is measured by ``make fill-rc``: the fill is loaded into a copy of the final database as the wires of a
 grounded net, extracted with the flow's rules and timed in the cellular mode with sign-off's corner scaling. Grounded
-fill is the pessimistic bound, because real fill floats and couples in series. On release 1.0's layout (run 017) net
-capacitance rose by 14.3% in total (11.1% on the median net), the worst setup slack at the slow corner fell from
-+0.484 to +0.193 ns, hold slack rose at both corners, the largest SRAM output load rose from 55.4 to 60.9 fF (limit
-64 fF), and the insertion delay from ``clk_a`` from 2.324 to 2.457 ns.
+fill is the pessimistic bound, because real fill floats and couples in series. On release 1.1's layout (run 020) net
+capacitance rose by 14.1% in total (10.9% on the median net), the worst setup slack of the cellular mode at the slow
+corner fell from +0.254 to +0.077 ns, and hold slack rose at both corners (+0.116 to +0.136 ns at the fast corner). On
+release 1.0's layout (run 017) the same measurement took setup from +0.484 to +0.193 ns, the largest SRAM output load
+from 55.4 to 60.9 fF (limit 64 fF), and the insertion delay from ``clk_a`` from 2.324 to 2.457 ns.
 
 12. Test
 ========

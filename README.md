@@ -19,7 +19,7 @@ gives each with its run, its tool and kit versions and the digests of its base l
 
 | Release | Commit | Release run | Content |
 |---|---|---|---|
-| 1.1 | d84d57f | 020 | spare cells, ECO stage that routes only the changed nets, fill, LEF antenna figures, clock distortion at its cause, a placement that repeats on any machine; RTL unchanged |
+| 1.1 | d84d57f | 020 | spare cells, ECO stage that routes only the changed nets, fill, LEF antenna figures, clock distortion at its cause, a placement order that no longer follows memory addresses; RTL unchanged |
 | 1.0 | 946d944 (tagged `v1.0`) | 017 | first signed-off layout and hand-off views |
 
 Release 1.1 was built by run 020 from a clean checkout of commit d84d57f inside the project folder with an empty build
@@ -84,11 +84,11 @@ Open, each with its figure and cause:
 - **Not signed off: TopMetal2 density.** The kit's rule TM2.c asks for 25% TopMetal2 over the whole layout, and the
   block has 0%, because TopMetal2 is the chip's layer and stays free in the LEF. The chip's straps and fill over the
   block must meet it. It stands in `signoff/pending`, so release 1.1 is SIGNOFF OPEN rather than SIGNOFF PASS.
-- Fill is in the GDS only, and the sign-off extracts the database, so the signed-off timing leaves it out. Measured as
-  grounded wires on release 1.0's layout, the pessimistic bound, it took the worst setup slack from +0.484 to
-  +0.193 ns (specification section 11.6). On release 1.1, whose setup slack is +0.254 ns, the same bound would be
-  about zero, so the chip team should extract the filled layout before tape-out.
-- The trial ECO's sign-off fails its record check on its first run, which writes the row (run 021).
+- Fill is in the GDS only, and the sign-off extracts the database, so the signed-off timing leaves it out. Measured
+  as grounded wires, the pessimistic bound, it adds 14.1% of net capacitance and takes the worst setup slack of release
+  1.1 from +0.254 to +0.077 ns at the slow corner (run 020's layout, `make fill-rc`, specification section 11.6). The
+  chip team should extract the filled layout before tape-out.
+- The trial ECO's sign-off had no record row for its configuration; its run wrote one (run 021).
 - A rebuild on another machine was reproduced here by placing the clock switch in a predicted order, not by a second
   machine. The stages from antenna repair on were not rerun under varied thread counts.
 - The releases do not carry their routed layout in the repository, because committed routed databases and GDS are out
