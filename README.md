@@ -24,7 +24,7 @@ gives each with its run, its tool and kit versions and the digests of its base l
 
 Release 1.1 was built by run 020 from a clean checkout of commit d84d57f inside the project folder with an empty build
 folder, with `make signoff` and `make handoff` on 8 flow threads ([runs/020-release.rst](runs/020-release.rst)). The
-sign-off gave **SIGNOFF OPEN**, not SIGNOFF PASS: every check passed in the cellular, general and shift modes at the
+sign-off gave **SIGNOFF OPEN**, not SIGNOFF PASS: 28 checks passed in the cellular, general and shift modes at the
 slow, typical and fast corners, and the one open item is the kit's global TopMetal2 density rule (TM2.c), which the
 block cannot meet because TopMetal2 is the chip's layer (`signoff/pending`). The project's own checks and every
 hand-off check passed. The RTL is frozen at commit ee94a32, as in release 1.0. Runs 019 and 020 wrote the same DEF on
