@@ -95,4 +95,4 @@ worst distortion, slow             59 ps                26.3 / 32.9 ps
 =================================  ===================  ===================
 
 Skew rose by 44 ps, because the inverters behind the clock gates sit among their registers rather than beside the
-gate. The kit's extra DRC rules ran on this layout in run 022.
+gate. The kit's extra DRC rules ran on run 020's identical layout in run 022.

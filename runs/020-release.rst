@@ -133,5 +133,5 @@ All six model checks passed, the 12 read-back slacks of the stand-alone constrai
 ``doc/east_window.rst.inc`` is this run's. The base-layer digests of this run's GDS are ``doc/releases/1.1.digests``,
 written by ``make release-record RELEASE=1.1 RELEASE_RUN=020``.
 
-What the run did not check: the kit's extra DRC rules (run 022, on run 019's identical layout), the fill in the
+What the run did not check: the kit's extra DRC rules (run 022, on this run's layout), the fill in the
 extracted timing (specification section 11.6), and the inside of the SRAMs.

@@ -35,7 +35,7 @@ Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)
 019    86d1a85                    sign-off        +0.254    0          +0.094        0           0       1,135,265   ``019-distortion-determinism.rst``
 020    d84d57f (1.1, clean)       release         +0.254    0          +0.094        0           0       1,135,265   ``020-release.rst``
 021    d84d57f, trial ECO         ECO sign-off    +0.254    0          +0.094        0           0       1,135,265   ``021-trial-eco.rst``
-022    run 019's layout           extra DRC       n/a       n/a        n/a           n/a         n/a     n/a         ``022-extra-rules.rst``
+022    run 020's layout           extra DRC       n/a       n/a        n/a           n/a         n/a     n/a         ``022-extra-rules.rst``
 =====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =================================
 
 Area is the standard-cell area with buffers for synthesis, the design area with the SRAMs for placement, and the

@@ -50,7 +50,7 @@ Each figure names the run that gave it; runs are recorded in [runs/](runs/README
 | Slew, capacitance, fanout | Liberty | clean | clean | 020, sign-off | met |
 | Routing, LVS, parasitics, antennas | clean | clean | clean | 020, sign-off | met |
 | DRC, kit deck | clean | 0 markers | 0 | 020, sign-off | met |
-| DRC, the kit's extra rules | clean | 0 markers | not run | 022 | met |
+| DRC, the kit's extra rules | clean | 0 markers of 862 rules | 0 (run on its GDS in run 022) | 022 | met |
 | Density, the kit's rules on the filled GDS | clean | every rule but TM2.c (TopMetal2 0% against 25%) | not run | 020, sign-off | open |
 | Static IR drop | 2% per rail | 0.041% (262 feed points) | 0.038% | 020, sign-off | met |
 | Power at the sustained sweep | | 43.7 mW (typical corner) | 42.3 mW | 020, sign-off | |
