@@ -28,6 +28,38 @@ define eco_start_check
 endef
 
 # ------------------------------------------------------------------------------
+# Patched copy of the frozen RTL and testbench
+# ------------------------------------------------------------------------------
+# The frozen sources stay as they are. Make copies each file that a patch of
+# the ECO touches into build/eco/src, applies the patches there, and writes a
+# design file that takes those files from the copy.
+ECO_NAME     ?= switch_done
+ECO_PATCHES   = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_PATCHED   = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES) 2>/dev/null | sort -u)
+ECO_COPY      = build/eco/src
+ECO_DESIGN    = build/eco/design.json
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_DESIGN)
+
+$(ECO_DESIGN): design.json eco/patched_design.py $(ECO_PATCHES) $(ECO_PATCHED)
+	@test -n "$(ECO_PATCHES)" || { echo "FAIL eco-source: eco/$(ECO_NAME) has no patch"; exit 1; }
+	rm -rf $(ECO_COPY)
+	@for file in $(ECO_PATCHED); do mkdir -p $(ECO_COPY)/$$(dirname $$file) && cp $$file $(ECO_COPY)/$$file || exit 1; done
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_COPY) < $$patch || { echo "FAIL eco-source: $$patch"; exit 1; }; \
+	done
+	python3 eco/patched_design.py --design design.json --copy $(ECO_COPY) --out $@ $(ECO_PATCHES)
+
+# The patched RTL synthesized alone is the reference of the ECO's equivalence
+# check and the guide of its netlist change.
+ECO_SYNTH = build/eco/synth
+
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_SYNTH) DESIGN_JSON=$(CURDIR)/$(ECO_DESIGN)
+
+# ------------------------------------------------------------------------------
 # Held-net route, outputs and GDS of BUILD against the start DEF
 # ------------------------------------------------------------------------------
 # The GDS is streamed and filled as flow.mk and fill.mk make 6_final.gds.

@@ -3,9 +3,9 @@
 # Modes, macros and exceptions shared by every configuration
 # ============================================================================
 
-# The sign-off of the release, of its ECOs and of the extra DRC rules differ
-# only in their files and decks, which each top configuration sets.
-design = "design.json"
+# The sign-off of the release, of its ECOs, of the density rules and of the
+# extra DRC rules differ only in their design file, files and decks, which
+# each top configuration sets.
 
 # Modes, main mode first
 [[mode]]

@@ -6,16 +6,18 @@
 # The limits, the supply feed points that make feeds writes from the grid, and
 # the modes, macros and exceptions of every configuration
 include = ["signoff/mannar_dif.limits.toml", "signoff/mannar_dif.feeds.toml", "signoff/mannar_dif.common.toml"]
+design  = "design.json"
 
 [files]
 synth = "build/flow/results/1_synth.v"
 odb   = "build/flow/results/6_final.odb"
 gds   = "build/flow/results/6_final.gds"
 
-# The kit's extra DRC rules run on one core for over an hour on this die; a
-# release of over 10,000 cells leaves them out, and every run prints that.
-# signoff/mannar_dif_extra.toml runs them once on a release's layout. The
-# density rules run on the filled GDS.
+# The block is judged as a block. TopMetal2 is the chip's layer, so the kit's
+# density rules, whose TopMetal2 rule only the chip can meet, run once a
+# release in signoff/mannar_dif_density.toml on the filled GDS. The extra DRC
+# rules take over an hour on one core at this size and run once a release in
+# signoff/mannar_dif_extra.toml.
 [decks]
 extra_rules = false
-density     = true
+density     = false

@@ -1,44 +1,36 @@
 # ============================================================================
 # mannar_dif_eco.toml
-# Sign-off configuration of the ECO'd mannar_dif layout
+# Sign-off of the switch-done ECO on release 1.1's layout
 # ============================================================================
 
 # The same locked limits, supply feed points, modes and exceptions as the
-# release's sign-off
+# release's sign-off, with the patched copy's design file and testbench
 include = ["signoff/mannar_dif.limits.toml", "signoff/mannar_dif.feeds.toml", "signoff/mannar_dif.common.toml"]
+design  = "build/eco/design.json"
 
-# release: the folder of the release's synthesis netlist and final database
+# release: the folder of the rebuilt release's final database
 # eco:     the ECO stage's build folder
 [vars]
 release = "build/flow/results"
-eco     = "build/eco_trial"
+eco     = "build/eco/layout"
 
-# The trial changes no function, so the release's synthesis stays the
-# reference of the equivalence check.
+# The patched RTL, synthesized alone, is the reference of the equivalence
+# check.
 [files]
-synth = "$release/1_synth.v"
+synth = "build/eco/synth/results/1_synth.v"
 odb   = "$eco/eco.odb"
 gds   = "$eco/eco.gds"
 
 # Only wiring on Metal1 to Metal5 and their vias may change. The spares that
-# an ECO takes are already placed, so fill and every cell stay where they were.
+# the ECO takes are already placed and on the clock tree, so fill and every
+# cell stay where they were.
 [frozen]
 start  = "$release/6_final.odb"
-keep   = ["logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+keep   = ["clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "an ECO on spare cells changes routing on Metal1 to Metal5 alone"
+reason = "a metal-only ECO on spare cells changes routing on Metal1 to Metal5 and their vias alone"
 
-# The trial ECO changes four nets: the cut net, the net between the two
-# inverters, the net on to the load and the tie net of the inverters' inputs.
-[[goal]]
-figure = "nets_rerouted"
-min    = 4
-max    = 4
-
-# The kit's extra DRC rules run on one core for over an hour on this die; a
-# release of over 10,000 cells leaves them out, and every run prints that.
-# signoff/mannar_dif_extra.toml runs them once on a release's layout. The
-# density rules run on the filled GDS.
+# The block is judged as a block, as in the release's sign-off.
 [decks]
 extra_rules = false
-density     = true
+density     = false

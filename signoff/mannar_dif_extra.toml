@@ -1,16 +1,24 @@
 # ============================================================================
 # mannar_dif_extra.toml
-# The kit's extra DRC rules on the release layout
+# The kit's extra DRC rules on a release's layout
 # ============================================================================
 
-# Run once on a release's layout, with --only drc and its own --out, because
-# the extra rules take over an hour on one core at this size.
+# Run once on each release's layout, with --only drc and its own --out.
 include = ["signoff/mannar_dif.limits.toml", "signoff/mannar_dif.feeds.toml", "signoff/mannar_dif.common.toml"]
+design  = "build/eco/design.json"
+
+# Release 1.2's layout by default: the switch-done ECO's database and filled
+# GDS. A release built by the flow alone is named with -D.
+[vars]
+synth = "build/eco/synth/results/1_synth.v"
+odb   = "build/eco/layout/eco.odb"
+gds   = "build/eco/layout/eco.gds"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+synth = "$synth"
+odb   = "$odb"
+gds   = "$gds"
 
 [decks]
 extra_rules = true
+density     = false
