@@ -3,7 +3,8 @@
 # Build, test and sign-off targets of Mannar-DIF
 # ============================================================================
 
-SIGNOFF_CONFIG := signoff/mannar_dif.toml
+SIGNOFF_CONFIG     := signoff/mannar_dif.toml
+SIGNOFF_ECO_CONFIG := signoff/mannar_dif_eco.toml
 
 include model/model.mk
 include flow/flow.mk
@@ -20,12 +21,13 @@ all: test
 # Function
 # ----------------------------------------------------------------------------
 
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+# The bench, its coverage and its mutants run on the patched copy of the
+# current release's ECO, since the frozen RTL and testbench are unchanged.
+bench: eco-source
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench
 
-# The bench with its mutants and, since RTL freeze, its coverage, as every landing runs it
-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+mutants: eco-source
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants
 
 test: model-check mutants
 
@@ -43,24 +45,31 @@ early: $(FLOW_BUILD)/3_3_spares.odb
 ci: test flow-ci floorplan-check-fault early
 
 # ----------------------------------------------------------------------------
-# Sign-off: the whole flow to GDS, the command, and the project's own checks
+# Sign-off: release 1.1 rebuilt, the switch-done ECO on it, the command on
+# both, and the project's own checks on the ECO's layout
 # ----------------------------------------------------------------------------
-
-SIGNOFF_DB   = $(FLOW_RESULTS)/6_final.odb
-SIGNOFF_SPEF = $(FLOW_RESULTS)/6_final.spef
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, where a
 # release moves them beyond the record check's 2%.
 SIGNOFF_FLAGS ?=
 
+FINAL_DB   = $(ECO_BUILD)/eco.odb
+FINAL_SPEF = $(ECO_BUILD)/eco.spef
+FINAL_V    = $(ECO_BUILD)/eco.v
+FINAL_GDS  = $(ECO_BUILD)/eco.gds
+
 signoff: $(FLOW_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	FLOW_DB=$(SIGNOFF_DB) FLOW_SPEF=$(SIGNOFF_SPEF) openroad -no_init -exit -threads 4 scripts/clock/insertion.tcl
-	FLOW_DB=$(SIGNOFF_DB) FLOW_SPEF=$(SIGNOFF_SPEF) openroad -no_init -exit -threads 2 scripts/clock/pulse.tcl
-	FLOW_DB=$(SIGNOFF_DB) FLOW_SPEF=$(SIGNOFF_SPEF) openroad -no_init -exit -threads 2 scripts/clock/distortion.tcl \
-	    > $(FLOW_BUILD)/distortion.log 2>&1; status=$$?; grep -h "worst" $(FLOW_BUILD)/distortion.log; exit $$status
-	$(MAKE) scan-sim xcheck CHECKS_NETLIST=$(FLOW_RESULTS)/6_final.v
-	$(MAKE) east-hold stage-figures
+	$(MAKE) eco-source eco-synth
+	$(MAKE) eco-layout
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS)
+	FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) openroad -no_init -exit -threads 4 scripts/clock/insertion.tcl
+	FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) openroad -no_init -exit -threads 2 scripts/clock/pulse.tcl
+	FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) openroad -no_init -exit -threads 2 scripts/clock/distortion.tcl \
+	    > $(ECO_BUILD)/distortion.log 2>&1; status=$$?; grep -h "worst" $(ECO_BUILD)/distortion.log; exit $$status
+	$(MAKE) scan-sim xcheck CHECKS_NETLIST=$(FINAL_V) CHECKS_DESIGN=$(ECO_DESIGN)
+	$(MAKE) east-hold EAST_HOLD_SIGNOFF=build/signoff/mannar_dif_eco
+	$(MAKE) stage-figures
 
 clean:
 	rm -rf build/*

@@ -118,7 +118,8 @@ Trace                0x8000 to 0x9FFF       read only    served in a free cycle 
 ============
 
 The registers of the control and status window are listed here. The reset value applies after a core reset, except for
-``CLK_SEL``, which resets only when both reset pins are low, and ``CLK_STATUS``, which is read in the control domain.
+``CLK_SEL`` and ``CLK_STATUS`` bit 2, which reset only when both reset pins are low, and ``CLK_STATUS`` bits 1 and 0,
+which are read in the control domain. The fields marked 1.2 exist from release 1.2 on.
 
 ==========  ====================  ======  ===========  ===================================================================================================
 Offset      Name                  Access  Reset        Fields
@@ -128,8 +129,8 @@ Offset      Name                  Access  Reset        Fields
 0x08        ``STATUS``            RO      0            [0] ACTIVE, [1] ARMED, [2] CLEARING
 0x0C        ``IRQ_STATUS``        W1C     0            [0] SWEEP_DONE, [1] OVERRUN, [2] ACLR_FAIL, [3] MASK_FAIL, [4] LATE, [5] POINTS_LOST, [6] TABLE_ERR
 0x10        ``IRQ_ENABLE``        RW      0            bits as ``IRQ_STATUS``
-0x14        ``CLK_SEL``           RW      0            [0] source of the core clock: 0 ``clk_a``, 1 ``clk_b``
-0x18        ``CLK_STATUS``        RO      0            [0] source now running, [1] switch in progress
+0x14        ``CLK_SEL``           RW      0            [0] source of the core clock: 0 ``clk_a``, 1 ``clk_b``, [1] SWITCH_IE (1.2)
+0x18        ``CLK_STATUS``        RO/W1C  0            [0] source now running, [1] switch in progress, [2] SWITCH_DONE (1.2, W1C)
 0x20        ``RBW``               RW      0x004        [7:0] CPS, cycles a sample (4 to 128), [8] COEF_SET
 0x24        ``VBW``               RW      0x8000       [15:0] ALPHA, Q0.16
 0x28        ``SETTLE``            RW      0x00000100   [15:0] THRESH, Q8.8 dB, [19:16] RATE_SHIFT
@@ -144,9 +145,40 @@ Offset      Name                  Access  Reset        Fields
 ==========  ====================  ======  ===========  ===================================================================================================
 
 ``RBW``, ``VBW``, ``SETTLE``, ``DETECT`` and ``CPOWER`` are the shadow settings of section 6.2 of the specification. A read
-returns the shadow value. ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its ``IRQ_ENABLE`` bit.
-It reaches the port through a synchronizer and a register of the control domain, so it follows a change of
-``IRQ_STATUS`` after three to four ``clk_ctrl`` edges.
+returns the shadow value. ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its ``IRQ_ENABLE`` bit,
+or, from release 1.2 on, while SWITCH_DONE and SWITCH_IE are both set. The core term reaches the port through a
+synchronizer and a register of the control domain, so ``irq`` follows a change of ``IRQ_STATUS`` after three to four
+``clk_ctrl`` edges. The switch term enters the same register, so ``irq`` follows SWITCH_DONE and SWITCH_IE one
+``clk_ctrl`` edge later.
+
+4.1 Switch done
+---------------
+
+From release 1.2 on, the end of a clock switch is reported in ``CLK_STATUS`` bit 2 (SWITCH_DONE) and can raise ``irq``
+when ``CLK_SEL`` bit 1 (SWITCH_IE) is set. Both bits are in the control domain. SWITCH_IE is written together with the
+source by the same ``CLK_SEL`` write, under the same acceptance: refused with SLVERR while a sweep is active or armed,
+and taken directly while the core is in reset. A taken write that names the other source starts a switch. SWITCH_DONE is
+set one ``clk_ctrl`` edge after the synchronized running flags first show the selected source alone, that is after
+``CLK_STATUS`` bit 1 reads 0, so a read that sees bit 1 at 0 can still see bit 2 at 0. The next read sees it set. The
+rules below keep the bit to the last switch.
+
+==========================================  ==============================================================================
+Event                                       SWITCH_DONE
+==========================================  ==============================================================================
+Taken ``CLK_SEL`` write naming the other    Cleared in the cycle the write is taken. This clear wins over a set in the
+source                                      same cycle, so the bit never reports an earlier switch.
+Taken ``CLK_SEL`` write naming the source   No switch starts and the bit is unchanged. SWITCH_IE takes the written value.
+already selected
+Selected source runs alone after a switch   Set once.
+``CLK_STATUS`` write with bit 2 set         Cleared. The other bits are ignored, and the response is OKAY in every state,
+                                            core reset included. A set in the same cycle wins, and the bit stays set.
+Both reset pins low                         Cleared, with SWITCH_IE and ``CLK_SEL``. Reset release never sets it.
+Control or core reset alone                 Unchanged, with SWITCH_IE, so ``irq`` rises again after a control reset if
+                                            both are still set.
+==========================================  ==============================================================================
+
+In the switch procedure the host writes ``CLK_SEL`` with the new source and SWITCH_IE at 1, waits for ``irq``, reads
+``CLK_STATUS`` to find bit 2 set and bit 1 clear, clears bit 2 with a write of 0x4, and then arms the next sweep.
 
 5. Memory windows
 =================
@@ -192,10 +224,17 @@ Host read of another point of the same bank pair    Served in any cycle in which
 Host trace read during the clearing pass            Waits until the pass ends and returns zero.
 Host write or read of coefficients or segments      SLVERR and nothing changes, when a sweep is active or starts in the
 while a sweep is active                             cycle in which the core takes the request.
-``CLK_SEL`` write while a sweep is active or armed  Refused with SLVERR, nothing changes. The check is made by the core,
-                                                    which is the only place that arms sweeps, so no sweep can start between
-                                                    the check and the switch. While the core is in reset the write is
-                                                    accepted directly.
+``CLK_SEL`` write while a sweep is active or armed  Refused with SLVERR, nothing changes (SWITCH_IE and SWITCH_DONE
+                                                    included). The check is made by the core, which is the only place
+                                                    that arms sweeps, so no sweep can start between the check and the
+                                                    switch. While the core is in reset the write is accepted directly.
+Second ``CLK_SEL`` write during a switch (1.2)      Possible when a source is slow or stopped. SWITCH_DONE is set once,
+                                                    when the last selected source runs alone, and never while a stopped
+                                                    source holds the switch.
+``W1C`` of SWITCH_DONE in the cycle a switch sets   The set wins, and the bit stays set.
+it (1.2)
+Taken ``CLK_SEL`` write naming the other source in  The write's clear wins, and the bit stays clear until the new switch
+the cycle a switch sets SWITCH_DONE (1.2)           settles.
 Setting written during a sweep                      Takes effect at the next sweep start (shadow register).
 Overrun beat                                        Data dropped and counted. Markers merged into the previous accepted
                                                     sample's output (specification, section 5.1).

@@ -859,9 +859,12 @@ less 20%, as ``repair_design`` counts it on the extracted routes.
 ---------------------
 
 A change after a release is made on the release's own layout, rebuilt from its commit, and is signed off with
-``signoff/mannar_dif_eco.toml``, which holds the same limits and modes and a ``[frozen]`` table whose start is the
-release database. It keeps the logic (sizes, buffers and inverter pairs aside), the clock tree, the placement, the base
-layers, the pins and their order, and the outline, and holds TopMetal1 and TopMetal2 with their vias unchanged.
+``signoff/mannar_dif_eco.toml``, which holds the same limits and modes, the patched copy's design file and testbench,
+and a ``[frozen]`` table whose start is the release database. It keeps the clock tree, the placement, the base layers,
+the pins and their order, and the outline, and holds TopMetal1 and TopMetal2 with their vias unchanged. The frozen RTL
+and testbench stay as they are: the change is a set of patches in ``eco/NAME/`` that ``make eco-source`` applies to
+copies in ``build/eco/src``, with a design file that takes the patched files from there. The patched RTL, synthesized
+alone (``make eco-synth``), is the reference of the equivalence check and the guide of the netlist change.
 
 =====  =====================================================================================================
 Step   Action
@@ -872,13 +875,56 @@ Step   Action
        writes the list of changed nets
 3      ``flow/eco_route.tcl`` reads the patched DEF in a scratch session, makes every other net a special net
        with its exact shapes, and routes the changed nets alone on Metal2 to Metal5, repairing antennas by
-       a layer change or the group's spare diode
-4      ``eco/splice_def.py`` joins the new wiring into the patched DEF, and ``eco/held_wires.py`` fails on
+       a layer change or a group's spare diode
+4      a held net that a routing violation names is released, and a new session routes it with the changed
+       nets; a spare diode is joined in the same way, and its tie net is routed too
+5      ``eco/splice_def.py`` joins the new wiring into the patched DEF, and ``eco/held_wires.py`` fails on
        any other net whose wiring differs from the start
-5      the database, netlist and GDS are built from that DEF, and the GDS is filled as in section 11.6
+6      the database, netlist, SPEF and GDS are built from that DEF, the GDS is filled as in section 11.6, and
+       ``make base-check`` runs again on the ECO's own filled GDS, so that its Activ fill is the release's
 =====  =====================================================================================================
 
 The router alone rewrites its neighbours and the clock trunks, and fixed wires or ``dont_touch`` do not stop it, hence
-the separate session. ``nets_rerouted`` of the ECO's sign-off must equal the nets that the ECO changed. ``make
-eco-trial`` shows the stage on a change of no function, two spare inverters put in series into a net with over 1 ns
-of setup and 0.3 ns of hold slack at both corners.
+the separate session. A net released or reconnected inside a session is not seen by that session's global router,
+hence a new session for each repair. ``nets_rerouted`` of the ECO's sign-off must equal the nets that the route lists
+(``rerouted_nets.txt``): the script's nets, the held nets released and the tie nets of the spare diodes used.
+``make mask-diff`` compares every GDS layer of the ECO with the start's and fails unless only Metal1 to Metal5 and Via1
+to Via4, fill included, differ.
+
+14.3 Switch-done ECO of release 1.2
+-----------------------------------
+
+Release 1.2 adds ``CLK_STATUS`` bit 2 (SWITCH_DONE), ``CLK_SEL`` bit 1 (SWITCH_IE) and the switch term of ``irq``
+(interface description, section 4.1) to release 1.1's layout as a metal-only ECO. The RTL change is
+``eco/switch_done/rtl.patch`` on ``axil_slave``: three registers of the control domain (a pending switch, SWITCH_DONE
+and SWITCH_IE) with the reset of ``CLK_SEL``, their next-state logic, the two read words and the ``irq`` register's
+input. The pending register tells a switch that a taken write started from reset release, which must never set
+SWITCH_DONE. The testbench change is ``eco/switch_done/tb.patch``.
+
+``eco/switch_done/netlist.tcl`` maps the change onto spares. It taps 17 nets of release 1.1's netlist that carry terms
+of the patched RTL as its synthesis forms them (the next value of ``CLK_SEL`` and the write that takes it, the
+settled terms of each source, the decode of the write data, the state and the addresses, the read data terms of bits 1
+and 2, and the delayed ``irq`` input), and checks each tap's driver before it is used. The three registers take the
+control-clock spare flops nearest the host registers, so their clock leaves are those that the tree built for them,
+and their reset is the net that resets ``CLK_SEL``. Each of the 22 gates takes the free spare of its kind nearest the
+cells that it connects to. Three existing pins move to new nets: the read data inputs of bits 1 and 2, and the input
+of the ``irq`` register, whose hold delay cell stays in front of the new gates.
+
+The gates are chosen from the group's kinds, and the spare flop's inverted output saves an inverter on every
+register. A multiplexer with its select on one of its data inputs serves as an AND or an OR, so no tie cell is taken.
+
+=============================  ======  ======================================================================
+Spare kind                     Used    Function
+=============================  ======  ======================================================================
+``sg13g2_dfrbp_1`` (control)   3       pending switch, SWITCH_DONE, SWITCH_IE
+``sg13g2_nand2_1``             4       settled, pending next state, write-one-clear decode (two)
+``sg13g2_nor2_1``              5       write with full strobes, clear decode, SWITCH_DONE next state, read
+                                       terms of bits 1 and 2
+``sg13g2_mux2_1``              4       pending hold, set, SWITCH_IE next state, read term of bit 2
+``sg13g2_a21oi_1``             4       SWITCH_DONE hold, ``irq`` next state, read data of bits 1 and 2
+``sg13g2_xor2_1``              1       switch start, from the next and present ``CLK_SEL``
+``sg13g2_inv_2``               4       switch start, ``irq`` next state, read data terms of bits 1 and 2
+=============================  ======  ======================================================================
+
+The three control-clock flops that the change does not use and every other spare stay free. Gates come from six
+groups around the host registers, because the nearest groups each hold one gate of a kind.

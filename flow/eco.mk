@@ -1,18 +1,16 @@
 # ==============================================================================
 # eco.mk
-# ECO stage: trial ECO and held-net routing
+# ECO stage: patched copy, netlist change on spares, held-net routing
 # ==============================================================================
 
-# The start is never a prerequisite, so that an ECO never starts the flow. Its
-# SPEF gives the trial's slack query.
+# The start is never a prerequisite, so that an ECO never starts the flow.
 ECO_START_DB   ?= build/flow/results/6_final.odb
 ECO_START_DEF  ?= $(basename $(ECO_START_DB)).def
-ECO_START_SPEF ?= $(basename $(ECO_START_DB)).spef
-ECO_BUILD      ?= build/eco_trial
+ECO_BUILD      ?= build/eco/layout
 ECO_THREADS    ?= 4
 ECO_OPENROAD    = openroad -no_init -exit -threads $(ECO_THREADS)
 
-.PHONY: eco-trial eco-vehicle eco-route-fault
+.PHONY: eco-layout eco-route-fault
 
 # A step logs to BUILD/STEP.log and shows the log's end when it fails.
 define eco_step
@@ -63,9 +61,18 @@ eco-synth: $(ECO_DESIGN)
 # Held-net route, outputs and GDS of BUILD against the start DEF
 # ------------------------------------------------------------------------------
 # The GDS is streamed and filled as flow.mk and fill.mk make 6_final.gds.
+# A held-net session that ends with status 3 names a repair for the next one:
+# held nets to release from a routing violation, or a spare diode for an
+# antenna. Four sessions at most.
 define eco_route
-	$(call eco_step,$(1),2_held,ECO_BUILD=$(1) ECO_ROUTE_STEP=held $(ECO_OPENROAD) flow/eco_route.tcl)
-	@grep -h "^ECO" $(1)/2_held.log
+	@rm -f $(1)/released_nets.txt $(1)/diodes.txt
+	@for session in 1 2 3 4; do \
+	    echo "eco: 2_held, session $$session"; \
+	    ECO_BUILD=$(1) ECO_ROUTE_STEP=held $(ECO_OPENROAD) flow/eco_route.tcl > $(1)/2_held_$$session.log 2>&1; \
+	    status=$$?; grep -h "^ECO" $(1)/2_held_$$session.log; \
+	    if [ $$status -eq 0 ]; then cp $(1)/2_held_$$session.log $(1)/2_held.log; exit 0; fi; \
+	    if [ $$status -ne 3 ]; then tail -n 40 $(1)/2_held_$$session.log; exit 1; fi; \
+	done; echo "FAIL eco: the held-net route still needs a repair after four sessions"; exit 1
 	$(call eco_step,$(1),3_splice,python3 eco/splice_def.py --patched $(1)/1_patched.def --routed $(1)/2_held.def \
 	    --nets $(1)/rerouted_nets.txt --out $(1)/3_spliced.def)
 	$(call eco_step,$(1),3_outputs,ECO_BUILD=$(1) ECO_ROUTE_STEP=outputs $(ECO_OPENROAD) flow/eco_route.tcl)
@@ -76,38 +83,27 @@ define eco_route
 endef
 
 # ------------------------------------------------------------------------------
-# Trial ECO: two spare inverters in series into a net with margin
+# Switch-done ECO on release 1.1's layout
 # ------------------------------------------------------------------------------
-ECO_TRIAL_ENV = ECO_BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) ECO_START_SPEF=$(ECO_START_SPEF)
-
-# A metal-only ECO stops unless its start has the release's base layers, so
-# that its metal fits the masks already made.
+# The start is release 1.1 rebuilt by the flow. A metal-only ECO stops unless
+# the start and the ECO's own filled GDS have release 1.1's base layers, so
+# that its metal fits the masks already made. Each step restarts from the
+# previous step's files in ECO_BUILD.
 ECO_RELEASE ?= 1.1
+ECO_ENV      = ECO_BUILD=$(ECO_BUILD) ECO_START_DB=$(ECO_START_DB) ECO_SPARE_MAP=$(ECO_BUILD)/0_spares.txt
 
-eco-trial:
-	$(call eco_start_check,$(ECO_START_DB) $(ECO_START_DEF) $(ECO_START_SPEF))
+eco-layout:
+	$(call eco_start_check,$(ECO_START_DB) $(ECO_START_DEF))
+	@mkdir -p $(ECO_BUILD)
 	$(MAKE) --no-print-directory base-check RELEASE=$(ECO_RELEASE) RELEASE_GDS=$(basename $(ECO_START_DB)).gds \
-	    RELEASE_BUILD=$(ECO_BUILD)/base_check
-	$(call eco_step,$(ECO_BUILD),1_trial,$(ECO_TRIAL_ENV) $(ECO_OPENROAD) eco/trial/trial.tcl)
-	@grep -h "^TRIAL" $(ECO_BUILD)/1_trial.log
+	    RELEASE_BUILD=$(ECO_BUILD)/base_check_start
+	$(call eco_step,$(ECO_BUILD),0_spares,HANDOFF_DB=$(ECO_START_DB) SPARE_MAP=$(ECO_BUILD)/0_spares.txt \
+	    $(ECO_OPENROAD) scripts/handoff/spare_map.tcl)
+	$(call eco_step,$(ECO_BUILD),1_netlist,$(ECO_ENV) $(ECO_OPENROAD) eco/$(ECO_NAME)/netlist.tcl)
+	@grep -h "^NETLIST" $(ECO_BUILD)/1_netlist.log
 	$(call eco_route,$(ECO_BUILD),$(ECO_START_DEF))
-
-# ------------------------------------------------------------------------------
-# Spare group from fill on release 1.0's layout
-# ------------------------------------------------------------------------------
-# Release 1.0 has no spares. Its final layout with one group made from fill
-# serves as the start of eco-trial there.
-ECO_RELEASE_DB   ?= build/flow/results/6_final.odb
-ECO_RELEASE_DEF  ?= $(basename $(ECO_RELEASE_DB)).def
-ECO_RELEASE_SPEF ?= $(basename $(ECO_RELEASE_DB)).spef
-ECO_VEHICLE      ?= build/eco_vehicle
-ECO_VEHICLE_ENV   = ECO_BUILD=$(ECO_VEHICLE) ECO_START_DB=$(ECO_RELEASE_DB) ECO_START_SPEF=$(ECO_RELEASE_SPEF)
-
-eco-vehicle:
-	$(call eco_start_check,$(ECO_RELEASE_DB) $(ECO_RELEASE_DEF) $(ECO_RELEASE_SPEF))
-	$(call eco_step,$(ECO_VEHICLE),1_vehicle,$(ECO_VEHICLE_ENV) $(ECO_OPENROAD) eco/trial/vehicle.tcl)
-	@grep -h "^VEHICLE" $(ECO_VEHICLE)/1_vehicle.log
-	$(call eco_route,$(ECO_VEHICLE),$(ECO_RELEASE_DEF))
+	$(MAKE) --no-print-directory base-check RELEASE=$(ECO_RELEASE) RELEASE_GDS=$(ECO_BUILD)/eco.gds \
+	    RELEASE_BUILD=$(ECO_BUILD)/base_check_eco
 
 # ------------------------------------------------------------------------------
 # Seen to fail: held wires

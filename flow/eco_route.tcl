@@ -44,6 +44,46 @@ if {$step eq "held"} {
     }
 
     # --------------------------------------------------------------------------
+    # Repairs of earlier sessions
+    # --------------------------------------------------------------------------
+    # A session that ends on a repair names it for the next one, because a net
+    # released or reconnected inside a session is not seen by that session's
+    # global router. Held nets in a routing violation are released, so they are
+    # routed with the changed nets. A spare diode leaves its tie for the net
+    # whose antenna it repairs, and its tie net is routed too.
+    set released_file $eco_dir/released_nets.txt
+    set diodes_file   $eco_dir/diodes.txt
+    foreach name [expr {[file exists $released_file] ? [read_names $released_file] : {}}] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_route: released net $name is not in the patched DEF"
+        }
+        dict set changed $name $net
+    }
+    set used_diodes {}
+    foreach line [expr {[file exists $diodes_file] ? [read_names $diodes_file] : {}}] {
+        lassign $line diode_name net_name
+        set diode [$block findInst $diode_name]
+        set net   [$block findNet $net_name]
+        if {$diode eq "NULL" || $net eq "NULL"} {
+            error "eco_route: diode line '$line' names no instance or net of the patched DEF"
+        }
+        set pin [$diode findITerm A]
+        set tie [$pin getNet]
+        $pin disconnect
+        $pin connect $net
+        dict set changed [$tie getName] $tie
+        dict set changed $net_name $net
+        lappend used_diodes $diode_name
+        puts "ECO antenna: $diode_name joins $net_name, off [$tie getName]"
+    }
+    foreach net [dict values $changed] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+
+    # --------------------------------------------------------------------------
     # Held nets as special wires
     # --------------------------------------------------------------------------
     # The router neither routes nor moves special nets and keeps clear of their
@@ -151,7 +191,7 @@ if {$step eq "held"} {
         detailed_route \
             -output_drc $eco_dir/2_route_drc.rpt \
             -or_seed 1 \
-            -droute_end_iter 64 \
+            -droute_end_iter 20 \
             -verbose 1
     }
 
@@ -162,16 +202,67 @@ if {$step eq "held"} {
 
     set started [clock milliseconds]
     route_changed 1
-    set released {}
+    set route_seconds [expr {([clock milliseconds] - $started) / 1000.0}]
 
     # --------------------------------------------------------------------------
-    # Antennas without new cells
+    # Violations that the next session repairs
     # --------------------------------------------------------------------------
-    # Jumpers to a higher layer come first, in the global route above. A net
-    # that still breaks the rule gets a free spare diode, taken off its tie:
-    # that of a spare group on the net, or else the one nearest a load. The
-    # changed nets are routed again, the diode's tie net among them, released
-    # from the held ones.
+    # Clock and supply nets are never released.
+    proc violation_nets {} {
+        global eco_dir
+        set handle [open $eco_dir/2_route_drc.rpt]
+        set text [read $handle]
+        close $handle
+        set names {}
+        foreach {line sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+            # Bus bits stay escaped, as the database names them
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    lappend names $name
+                }
+            }
+        }
+        lsort -unique $names
+    }
+
+    proc is_clock_net {net} {
+        if {[$net getSigType] in {CLOCK POWER GROUND}} {
+            return 1
+        }
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                return 1
+            }
+        }
+        return 0
+    }
+
+    set handle [open $eco_dir/2_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+
+    set releasing {}
+    if {$violations} {
+        foreach name [violation_nets] {
+            if {[dict exists $changed $name]} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [is_clock_net $net]} {
+                error "eco_route: a routing violation involves $name, which is a clock or supply net or none"
+            }
+            lappend releasing $name
+        }
+    }
+    if {[llength $releasing]} {
+        set handle [open $released_file a]
+        puts $handle [join $releasing "\n"]
+        close $handle
+        puts "ECO route again: releasing [join $releasing {, }], held nets in $violations routing violations"
+        exit 3
+    }
+
+    # A net that still breaks the antenna rule after the jumpers takes a free
+    # spare diode: that of a spare group on the net, or else the one nearest a
+    # load.
     proc free_spare_diodes {} {
         global block
         set diodes {}
@@ -192,63 +283,45 @@ if {$step eq "held"} {
         list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     }
 
-    proc attach_spare_diode {net} {
-        global block changed released
+    proc spare_diode {net} {
+        global block
         set diodes [free_spare_diodes]
-        set diode ""
         foreach iterm [$net getITerms] {
             if {[regexp {^(spare_.+)_[^_]+$} [[$iterm getInst] getName] -> group]
                 && [set own [$block findInst ${group}_diode]] in $diodes} {
-                set diode $own
-                break
+                return $own
             }
         }
-        if {$diode eq ""} {
-            set best ""
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                lassign [centre [$iterm getInst]] x y
-                foreach candidate $diodes {
-                    lassign [centre $candidate] dx dy
-                    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-                    if {$best eq "" || $distance < [lindex $best 0]} {
-                        set best [list $distance $candidate]
-                    }
+        set best ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [centre [$iterm getInst]] x y
+            foreach candidate $diodes {
+                lassign [centre $candidate] dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $candidate]
                 }
             }
-            set diode [lindex $best 1]
         }
-        if {$diode eq ""} {
+        if {$best eq ""} {
             error "eco_route: [$net getName] breaks the antenna rule and no spare diode is free"
         }
-        set pin [$diode findITerm A]
-        set tie [$pin getNet]
-        $pin disconnect
-        foreach swire [$tie getSWires] {
-            odb::dbSWire_destroy $swire
-        }
-        $tie clearSpecial
-        $pin connect $net
-        dict set changed [$tie getName] $tie
-        lappend released [$diode getName]
-        puts "ECO antenna: [$diode getName] joins [$net getName], off [$tie getName]"
+        return [lindex $best 1]
     }
 
-    for {set round 2} {$round <= 3} {incr round} {
-        set violating [violating_nets]
-        if {![llength $violating]} break
+    set violating [violating_nets]
+    if {[llength $violating] && [llength $used_diodes] < 8} {
+        set handle [open $diodes_file a]
         foreach net $violating {
-            attach_spare_diode $net
+            set diode [spare_diode $net]
+            puts $handle "[$diode getName] [$net getName]"
+            puts "ECO route again: [$diode getName] for the antenna of [$net getName]"
         }
-        foreach net [dict values $changed] {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        route_changed $round
+        close $handle
+        exit 3
     }
-    set antennas [llength [violating_nets]]
-    set route_seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+    set antennas [llength $violating]
 
     # --------------------------------------------------------------------------
     # Results
@@ -257,14 +330,11 @@ if {$step eq "held"} {
     # A run with violations, antennas or unrouted nets keeps its DEF for
     # inspection, and the stage fails. A changed net left with one pin, such
     # as a tie net whose loads all went, gets no wire.
-    set handle [open $eco_dir/2_route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
     set rerouted [lmap net [dict values $changed] { expr {[$net getWire] ne "NULL" ? [$net getName] : [continue]} }]
 
     write_names $eco_dir/rerouted_nets.txt [lsort [dict keys $changed]]
     write_names $eco_dir/2_dont_touch.txt [lmap line [read_names $eco_dir/dont_touch.txt] {
-        expr {[lindex $line 1] in $released ? [continue] : $line}
+        expr {[lindex $line 1] in $used_diodes ? [continue] : $line}
     }]
     write_def $eco_dir/2_held.def
     puts [format "ECO nets rerouted: %d of %d changed; route %.0f s, session %.0f s" [llength $rerouted] \
@@ -300,5 +370,10 @@ if {$step eq "outputs"} {
     write_db      $eco_dir/eco.odb
     write_def     $eco_dir/eco.def
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $eco_dir/eco.v
+
+    # Extracted as the flow extracts its final database, for the own checks
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $eco_dir/eco.spef
     puts "STAGE eco written"
 }

@@ -223,13 +223,23 @@ flow-clean:
 # The mode constraints in sdc/ stay the design's source. The hand-off gets one
 # stand-alone SDC per mode and one SPEF per RC corner, read back against the
 # sign-off report of the same database.
+# Release 1.2's layout is the switch-done ECO of release 1.1, so the views are
+# written from the ECO's database, netlist and GDS and read back against its
+# sign-off report. The layout is never a prerequisite, so that the hand-off
+# never starts the flow or the ECO.
 HANDOFF_OUT     ?= build/handoff
-HANDOFF_SIGNOFF ?= build/signoff/mannar_dif/report.json
-HANDOFF_ENV      = HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_OUT)
+HANDOFF_SIGNOFF ?= build/signoff/mannar_dif_eco/report.json
+HANDOFF_DB      ?= $(ECO_BUILD)/eco.odb
+HANDOFF_V       ?= $(ECO_BUILD)/eco.v
+HANDOFF_GDS     ?= $(ECO_BUILD)/eco.gds
+HANDOFF_ENV      = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_OUT)
 
 .PHONY: handoff handoff-sdc-fault
 
-handoff: $(FLOW_RESULTS)/6_final.gds
+handoff:
+	@for file in $(HANDOFF_DB) $(HANDOFF_V) $(HANDOFF_GDS) $(HANDOFF_SIGNOFF); do \
+	    test -f $$file || { echo "FAIL handoff: missing $$file, run make signoff first"; exit 1; }; \
+	done
 	mkdir -p $(HANDOFF_OUT)
 	rm -f $(HANDOFF_OUT)/mannar_dif*.lib $(HANDOFF_OUT)/*.spef $(HANDOFF_OUT)/*.sdc $(HANDOFF_OUT)/*.tcl \
 	    $(HANDOFF_OUT)/mannar_dif.lef $(HANDOFF_OUT)/east_window.rst.inc
@@ -241,27 +251,27 @@ handoff: $(FLOW_RESULTS)/6_final.gds
 	$(call flow_stage,7_lef_obs,LEF_FILE=$(HANDOFF_OUT)/mannar_dif.lef openroad -no_init -exit -threads 1 scripts/handoff/lef_obs.tcl)
 	$(call flow_stage,7_lef_antenna,LEF_FILE=$(HANDOFF_OUT)/mannar_dif.lef $(HANDOFF_ENV) openroad -no_init -exit -threads 1 scripts/handoff/lef_antenna.tcl)
 	@grep -h "^LEF ANTENNA written" $(FLOW_BUILD)/7_lef_antenna.log
-	@LEF_FILE=$(HANDOFF_OUT)/mannar_dif.lef HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+	@LEF_FILE=$(HANDOFF_OUT)/mannar_dif.lef HANDOFF_DB=$(HANDOFF_DB) \
 	    openroad -no_init -exit -threads 2 scripts/handoff/check_lef.tcl > $(FLOW_BUILD)/7_lef_check.log 2>&1; \
 	 status=$$?; grep -hE "^(PASS|FAIL|LEF)" $(FLOW_BUILD)/7_lef_check.log; exit $$status
 	@for mode in cellular general; do for corner in slow typ fast; do \
 	    view=mannar_dif_$${mode}_$$corner; \
-	    MODEL_VIEW=$(HANDOFF_OUT)/$$view.lib HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+	    MODEL_VIEW=$(HANDOFF_OUT)/$$view.lib HANDOFF_DB=$(HANDOFF_DB) \
 	    HANDOFF_SPEF=$(HANDOFF_OUT)/mannar_dif_$$corner.spef \
 	        openroad -no_init -exit -threads 4 scripts/handoff/check_model.tcl > $(FLOW_BUILD)/7_model_$$view.log 2>&1 \
 	        || { tail -n 40 $(FLOW_BUILD)/7_model_$$view.log; exit 1; }; \
 	    grep -h "^MODEL CHECK" $(FLOW_BUILD)/7_model_$$view.log; \
 	done; done
-	@HANDOFF_DIR=$(HANDOFF_OUT) SIGNOFF_REPORT=$(HANDOFF_SIGNOFF) CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v \
+	@HANDOFF_DIR=$(HANDOFF_OUT) SIGNOFF_REPORT=$(HANDOFF_SIGNOFF) CHECK_NETLIST=$(HANDOFF_V) \
 	    CHECK_LOG_DIR=$(FLOW_BUILD) sta -no_init -exit scripts/handoff/check_sdc.tcl > $(FLOW_BUILD)/7_check_sdc.log 2>&1; \
 	 status=$$?; grep -hE "^(PASS|FAIL|PATH|[0-9]+ passed)" $(FLOW_BUILD)/7_check_sdc.log; exit $$status
 	python3 scripts/handoff/east_window.py --views $(HANDOFF_OUT) --load $(EAST_WINDOW_LOAD) \
 	    --limits $(EAST_WINDOW_LIMITS) --out $(HANDOFF_OUT)/east_window.rst.inc
-	@HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb SPARE_MAP=$(HANDOFF_OUT)/mannar_dif.spares.txt \
+	@HANDOFF_DB=$(HANDOFF_DB) SPARE_MAP=$(HANDOFF_OUT)/mannar_dif.spares.txt \
 	    openroad -no_init -exit -threads 1 scripts/handoff/spare_map.tcl > $(FLOW_BUILD)/7_spare_map.log 2>&1; \
 	 status=$$?; grep -hE "^(PASS|FAIL|SPARES|UTILIZATION)" $(FLOW_BUILD)/7_spare_map.log; exit $$status
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_OUT)/mannar_dif.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_OUT)/mannar_dif.v
+	cp $(HANDOFF_GDS) $(HANDOFF_OUT)/mannar_dif.gds
+	cp $(HANDOFF_V) $(HANDOFF_OUT)/mannar_dif.v
 	cp $(FLOW_BUILD)/scan_chains.txt $(HANDOFF_OUT)/mannar_dif.scan_chains.txt
 	@ls $(HANDOFF_OUT)
 
@@ -275,7 +285,7 @@ handoff-sdc-fault:
 	    > $(HANDOFF_FAULT)/mannar_dif_cellular.sdc
 	! cmp -s $(HANDOFF_OUT)/mannar_dif_cellular.sdc $(HANDOFF_FAULT)/mannar_dif_cellular.sdc
 	@HANDOFF_DIR=$(HANDOFF_OUT) CHECK_SDC_DIR=$(HANDOFF_FAULT) SIGNOFF_REPORT=$(HANDOFF_SIGNOFF) \
-	    CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_LOG_DIR=$(HANDOFF_FAULT) CHECK_MODES=cellular CHECK_CORNERS=slow \
+	    CHECK_NETLIST=$(HANDOFF_V) CHECK_LOG_DIR=$(HANDOFF_FAULT) CHECK_MODES=cellular CHECK_CORNERS=slow \
 	    sta -no_init -exit scripts/handoff/check_sdc.tcl > $(HANDOFF_FAULT)/check_sdc.log 2>&1; \
 	 status=$$?; grep -hE "^(PASS|FAIL|PATH|[0-9]+ passed)" $(HANDOFF_FAULT)/check_sdc.log; \
 	 test $$status -ne 0 && grep -q "^FAIL sdc_cellular_slow_setup:" $(HANDOFF_FAULT)/check_sdc.log

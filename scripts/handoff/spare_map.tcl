@@ -44,6 +44,28 @@ proc clock_domain {instance} {
 }
 
 # ------------------------------------------------------------------------------
+# Spares that an ECO has used
+# ------------------------------------------------------------------------------
+# A spare is free while every input but the clock hangs on a tie cell and
+# every output is open.
+proc spare_use {instance} {
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+        if {[$iterm isOutputSignal] && [llength [$net getITerms]] > 1} {
+            return used
+        }
+        if {[$iterm isInputSignal]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                return used
+            }
+        }
+    }
+    return free
+}
+
+# ------------------------------------------------------------------------------
 # Map
 # ------------------------------------------------------------------------------
 set cell_area  0.0
@@ -69,8 +91,9 @@ if {![llength $spares]} {
 
 set map [open $::env(SPARE_MAP) w]
 puts $map "# Spare cells of mannar_dif, written by scripts/handoff/spare_map.tcl from [file tail $::env(HANDOFF_DB)]"
-puts $map "# Place is the lower-left corner in um; domain is the clock of a flop."
-puts $map [format "%-24s %-22s %10s %10s %-6s %s" "# instance" "cell" "x" "y" "orient" "domain"]
+puts $map "# Place is the lower-left corner in um; domain is the clock of a flop; use is free or used by an ECO."
+puts $map [format "%-24s %-22s %10s %10s %-6s %-7s %s" "# instance" "cell" "x" "y" "orient" "domain" "use"]
+set used 0
 set unclocked {}
 set flops [dict create]
 foreach instance [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $spares] {
@@ -84,15 +107,19 @@ foreach instance [lsort -command {apply {{a b} { string compare [$a getName] [$b
         }
         dict incr flops $domain
     }
-    puts $map [format "%-24s %-22s %10.2f %10.2f %-6s %s" [$instance getName] [[$instance getMaster] getName] \
-                   [microns $x] [microns $y] [$instance getOrient] $domain]
+    set use [expr {[string match sg13g2_tie* [[$instance getMaster] getName]] ? "-" : [spare_use $instance]}]
+    if {$use eq "used"} {
+        incr used
+    }
+    puts $map [format "%-24s %-22s %10.2f %10.2f %-6s %-7s %s" [$instance getName] [[$instance getMaster] getName] \
+                   [microns $x] [microns $y] [$instance getOrient] $domain $use]
 }
 close $map
 
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-puts [format "SPARES %d cells, %.0f um2, %.2f%% of the %.0f um2 of logic cells; flops by domain: %s" \
-          [llength $spares] $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area $flops]
+puts [format "SPARES %d cells, %.0f um2, %.2f%% of the %.0f um2 of logic cells; flops by domain: %s; used: %d" \
+          [llength $spares] $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area $flops $used]
 puts [format "UTILIZATION logic cells and SRAMs %.1f%% of the core, %.1f%% with the spares" \
           [expr {100 * ($cell_area + $macro_area) / $core_area}] \
           [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_area}]]

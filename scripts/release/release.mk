@@ -15,7 +15,8 @@ RELEASE_PYTHON ?= $(PYTHON_EXE)
 
 comma := ,
 
-.PHONY: release-versions release-digests release-record base-check base-check-fault base-check-reshape
+.PHONY: release-versions release-digests release-record base-check base-check-fault base-check-reshape mask-diff \
+        mask-diff-fault
 
 # ------------------------------------------------------------------------------
 # Tool and kit versions
@@ -97,3 +98,31 @@ base-check-reshape:
 	    > $(RELEASE_FAULT)/reshaped.txt 2>&1 && tail -n 2 $(RELEASE_FAULT)/reshaped.txt || \
 	    { grep -E "^(FAIL|BASE CHECK|[0-9]+ passed)" $(RELEASE_FAULT)/reshaped.txt; \
 	      echo "FAIL base-check-reshape: base-check failed on the same shapes in another hierarchy"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Every layer of an ECO release against its base
+# ------------------------------------------------------------------------------
+# Only Metal1 to Metal5, Via1 to Via4 and their fill may differ.
+MASK_BASE ?= build/flow/results/6_final.gds
+MASK_ECO  ?= build/eco/layout/eco.gds
+
+mask-diff:
+	@test -n "$(RELEASE_PYTHON)" || { echo "FAIL mask-diff: PYTHON_EXE is not set"; exit 1; }
+	$(RELEASE_PYTHON) scripts/release/mask_diff.py --base $(MASK_BASE) --eco $(MASK_ECO) --top $(RELEASE_TOP) \
+	    --table $(RELEASE_TABLE) --jobs $(RELEASE_JOBS) --out $(RELEASE_BUILD)/mask_diff.txt
+
+# Seen to fail: the ECO's GDS with one Activ shape moved must fail on
+# Activ.drawing alone.
+mask-diff-fault:
+	@mkdir -p $(RELEASE_FAULT)
+	$(RELEASE_PYTHON) tests/cases/base_check/move_shape.py --gds $(MASK_ECO) --top $(RELEASE_TOP) \
+	    --layer $(RELEASE_FAULT_LAYER) --dx $(RELEASE_FAULT_SHIFT) --out $(RELEASE_FAULT)/eco_moved.gds
+	@$(MAKE) --no-print-directory -f $(RELEASE_MK) mask-diff MASK_ECO=$(RELEASE_FAULT)/eco_moved.gds \
+	    RELEASE_BUILD=$(RELEASE_FAULT) > $(RELEASE_FAULT)/mask_diff.txt 2>&1; \
+	status=$$?; grep -E "^(FAIL|MASK DIFF)" $(RELEASE_FAULT)/mask_diff.txt; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL mask-diff: $(RELEASE_FAULT_NAME) changed" $(RELEASE_FAULT)/mask_diff.txt; then \
+	    echo "PASS mask-diff-fault: mask-diff fails on $(RELEASE_FAULT_NAME)"; \
+	else \
+	    echo "FAIL mask-diff-fault: mask-diff did not fail on $(RELEASE_FAULT_NAME), see $(RELEASE_FAULT)/mask_diff.txt"; \
+	    exit 1; \
+	fi
