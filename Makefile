@@ -63,8 +63,10 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) eco-source eco-synth
 	$(MAKE) eco-layout
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS)
-	FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) openroad -no_init -exit -threads 4 scripts/clock/insertion.tcl
-	FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) openroad -no_init -exit -threads 2 scripts/clock/pulse.tcl
+	FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) openroad -no_init -exit -threads 4 scripts/clock/insertion.tcl \
+	    > $(ECO_BUILD)/insertion.log 2>&1; status=$$?; cat $(ECO_BUILD)/insertion.log; exit $$status
+	FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) openroad -no_init -exit -threads 2 scripts/clock/pulse.tcl \
+	    > $(ECO_BUILD)/pulse.log 2>&1; status=$$?; cat $(ECO_BUILD)/pulse.log; exit $$status
 	FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) openroad -no_init -exit -threads 2 scripts/clock/distortion.tcl \
 	    > $(ECO_BUILD)/distortion.log 2>&1; status=$$?; grep -h "worst" $(ECO_BUILD)/distortion.log; exit $$status
 	$(MAKE) scan-sim xcheck CHECKS_NETLIST=$(FINAL_V) CHECKS_DESIGN=$(ECO_DESIGN)

@@ -112,8 +112,39 @@ E3    serious   A spare flop with its clock pin tied has no place on the hand-  
 E4    serious   An ECO register driving an SRAM input needs up to 1.05 ns of    Every group has two delay cells, and groups within 80 um of an  the spare map of the hand-off
                 hold, and a spare ``buf_1`` gives 0.04 to 0.10 ns at the fast   SRAM pin edge four more.                                        (``mannar_dif.spares.txt``), run 020
                 corner, so an 8-bit path would take more than a dozen groups.
-E5    serious   The ECO's base-layer check compares a rebuilt start with its    The list of releases gives tool and kit versions and a digest   ``make base-check`` in ``eco-trial``, seen to
+E5    serious   The ECO's base-layer check compares a rebuilt start with its    The list of releases gives tool and kit versions and a digest   ``make base-check`` in ``eco-layout``, seen to
                 ECO. If the tools or the kit change between a release and its   of each GDS layer below Metal1, and a metal-only ECO stops      fail by ``make base-check-fault``;
                 ECO, the rebuild differs from the masks already made while      unless its start has the same digests.                          ``doc/releases.rst``
                 every check passes.
+====  ========  ==============================================================  ==============================================================  ==============================================
+
+5. Review of the switch-done ECO
+================================
+
+The switch-done interrupt of release 1.2, made as a metal-only ECO of release 1.1, was reviewed once against the
+released RTL, flow and sign-off configurations, through ordinary operation, resets, mode changes and budgets. It found
+these faults, which were fixed in the specification, and minor ones that were taken into it: the new cases go into the
+existing switch, reset and event runs of the testbench, which already has the twelve runs that the sign-off allows; the
+sign-off's design file moves out of the common configuration, so that the ECO's configuration names the patched copy;
+and whether enough decode nets of the host registers survive synthesis near the control-clock spares had to be settled
+on the netlist (specification section 14.3 gives the taps).
+
+====  ========  ==============================================================  ==============================================================  ==============================================
+ID    Severity  Failing case                                                    Fix                                                             Covered by
+====  ========  ==============================================================  ==============================================================  ==============================================
+F1    serious   A switch settles in the control domain within about 69 ns, and  A taken ``CLK_SEL`` write that names the other source clears    patched testbench, switch run: a switch with
+                the next ``CLK_SEL`` write takes at least 81 ns, so every       SWITCH_DONE in the cycle it is taken, and that clear wins       SWITCH_IE at 0, then one with SWITCH_IE at 1,
+                switch sets SWITCH_DONE. Software that polls with SWITCH_IE at  over a set; a write-one clear still loses to a set.             ``irq`` only after the new source runs alone,
+                0 leaves it set, and a later switch with SWITCH_IE at 1 raises                                                                  and a second write while a stopped source
+                ``irq`` one edge after the write, before the old source has                                                                     holds the switch; on the RTL and on the ECO
+                stopped, so a sweep is armed early.                                                                                             netlist (gate simulation of the sign-off)
+F2    serious   The route adds the tie net of each spare diode that it uses to  ``nets_rerouted`` equals the nets that the route lists: the     goal ``nets_rerouted`` of
+                the changed nets, and a Metal5 antenna with TopMetal1 frozen    script's nets, the held nets released from a routing            ``signoff/mannar_dif_eco.toml`` against
+                can only take a diode, so a goal fixed at the script's count    violation and the tie net of each diode used, named in the run  ``rerouted_nets.txt``, release run record
+                fails on a repair that the specification prescribes.            record.
+F3    serious   The digest check ran on the rebuilt start only. ``[frozen]``    The ECO's own filled GDS is held to release 1.1's base-layer    ``make base-check`` on the ECO's GDS in
+                compares databases, which hold no fill, while the ECO fills     digests as well, and its fill touches metal layers alone.       ``make eco-layout``, part of ``make signoff``;
+                its GDS again, and Activ fill outside the rows is a base                                                                        ``make mask-diff`` over every layer
+                layer, so a changed Activ fill would pass every check and need
+                a new mask.
 ====  ========  ==============================================================  ==============================================================  ==============================================

@@ -20,8 +20,9 @@ mode and 100 MHz in the general mode, and its scan chains shift at 25 MHz.
 ------------------
 
 ``make handoff`` writes the files below into ``build/handoff`` from the final database of the sign-off run, and checks
-the LEF, the constraints and the Liberty views against that database (sections 2.3, 7.3 and 8.5). The release run and
-its figures are named in section 9.
+the LEF, the constraints and the Liberty views against that database (sections 2.3, 7.3 and 8.5). From release 1.2 on
+that database is the switch-done ECO's, made on release 1.1's layout (specification section 14.3). The release run and its figures are
+named in section 9.
 
 ==============================  ================================================================================
 File                            Content
@@ -37,7 +38,8 @@ File                            Content
 ``mannar_dif_shift.sdc``
 ``mannar_dif_MODE_CORNER.lib``  six Liberty timing views, cellular and general at slow, typ and fast (section 8)
 ``mannar_dif.scan_chains.txt``  the flops of each scan chain in shift order, from ``scan_in`` to ``scan_out``
-``mannar_dif.spares.txt``       every spare cell by instance, cell, place and, for a flop, clock domain
+``mannar_dif.spares.txt``       every spare cell by instance, cell, place, clock domain of a flop, and whether an
+                                ECO used it
 ==============================  ================================================================================
 
 The views need the kit's standard-cell and SRAM libraries beside them: ``sg13g2_stdcell`` and the SRAM macros
@@ -55,8 +57,12 @@ downconverter (west) and its east neighbor. The core is 2441.28 x 1209.60 um, in
 11.34 um north and south. The outline is frozen with the RTL.
 
 The block carries the kit's fill on Metal1 to Metal5, TopMetal1 and Activ, because its LEF keeps the chip's fill out.
-TopMetal2 holds no shape of the block, so the chip's TopMetal2 straps and fill over the block must bring that layer to
-the kit's global minimum of 25% (rule TM2.c). The hand-off SPEF and the views leave the fill out. Measured as grounded
+TopMetal2 holds no shape of the block. The kit's TopMetal2 rules are global, a density of 25% at least (TM2.c) and
+70% at most (TM2.d) over the chip, so the chip must bring its own TopMetal2 over the block: for the chip to meet TM2.c
+with no credit from elsewhere, its straps and fill must cover at least 25% of the block's 3,037,100 um2, that is
+759,300 um2 of TopMetal2 over the block, and at most 70%. The block's sign-off leaves the density rules out, since the
+block is judged as a block, and ``signoff/mannar_dif_density.toml`` runs them once on each release's filled GDS, where
+TM2.c alone is open as the chip's item. The hand-off SPEF and the views leave the fill out. Measured as grounded
 wires on release 1.1's layout, the pessimistic bound, the fill added 14.1% of net capacitance and took the worst setup
 slack from +0.254 to +0.077 ns at the slow corner (specification section 11.6), so a chip-level extraction of the
 filled layout is advised.
@@ -65,6 +71,8 @@ The block holds 83 groups of spare cells (1,487 cells, 2.0% of the logic area), 
 to their own tie cells and their outputs open. Spare flops are clocked by the core clock, or by the control clock in
 three groups among the host registers, and are not in the scan chains. ``mannar_dif.spares.txt`` lists them. A change
 of function after tape-out can be made on Metal1 to Metal5 with them, as specification section 14.2 describes.
+Release 1.2 used 25 of them for the switch-done interrupt (specification section 14.3), which the spare map marks as
+used.
 
 The SRAMs lie along the edges, each with its signal pins facing the logic. Their place in the final layout is given in
 this table (lower-left and upper-right corners).
@@ -167,15 +175,24 @@ corner, against the 4.069 ns half period of ``clk_a``. Section 9 gives the figur
 
 ``CLK_SEL`` (address 0x14, bit 0: 0 ``clk_a``, 1 ``clk_b``) selects the core clock, and ``CLK_STATUS`` (0x18, bit 0
 the source now running, bit 1 a switch in progress) reports it. The switch is glitch-free: the running source stops at
-its own falling edge, and the new one starts after two of its own falling edges once the old one is seen stopped.
-The host switches as follows.
+its own falling edge, and the new one starts after two of its own falling edges once the old one is seen stopped. From
+release 1.2 on, ``CLK_STATUS`` bit 2 (SWITCH_DONE, write one to clear) reports the end of the last switch, and
+``CLK_SEL`` bit 1 (SWITCH_IE) lets it raise ``irq`` (interface description, section 4.1). The host switches as follows.
 
 1. Wait until no sweep is active or armed. A write to ``CLK_SEL`` while a sweep is active or armed is answered with
-   SLVERR and changes nothing.
-2. Write ``CLK_SEL``.
-3. Poll ``CLK_STATUS`` until bit 1 is low and bit 0 equals the new selection. A switch took 33 to 36 core cycles in
-   the switch test.
+   SLVERR and changes nothing, SWITCH_IE included.
+2. Write ``CLK_SEL`` with the new source and SWITCH_IE at 1. The write clears SWITCH_DONE, so a bit left set by an
+   earlier switch never raises ``irq`` for this one.
+3. Wait for ``irq``, then read ``CLK_STATUS``: bit 2 set with bit 1 low and bit 0 equal to the new selection. Write
+   0x4 to ``CLK_STATUS`` to clear bit 2, which also drops the switch term of ``irq``. A switch took 33 to 36 core
+   cycles in the switch test.
 4. Move the downconverter's stream to the new clock, then arm the next sweep.
+
+The host port is free while it waits in step 3. Software that polls may still poll ``CLK_STATUS`` until bit 1 is low,
+with SWITCH_IE at 0, as with release 1.1. SWITCH_DONE is set one ``clk_ctrl`` edge after bit 1 falls, so a poll that
+ends on bit 1 may read bit 2 still at 0. ``irq`` also carries the core interrupts, so the handler reads both
+``IRQ_STATUS`` and ``CLK_STATUS``. A write that names the source already running starts no switch and leaves
+SWITCH_DONE as it was.
 
 ``clk_fwd`` follows the core clock through the switch, so the east neighbor sees the source change without a short
 phase. The switch test repeats this twenty times between short sweeps, and its results are in the clock-switch test
@@ -228,13 +245,15 @@ and a write in flight may or may not have taken effect.
 
 While ``rst_ctrl_n`` is low, the AXI4-Lite ready and valid outputs and ``irq`` are low, and a transaction in progress
 is dropped without a response. The core keeps running, including a sweep in progress, and ``CLK_SEL`` keeps its value,
-so the core clock does not move. The slave accepts an address from the second rising edge of ``clk_ctrl`` after its
+so the core clock does not move. SWITCH_DONE and SWITCH_IE keep theirs too, so ``irq`` rises again after the release if
+both are set. The slave accepts an address from the second rising edge of ``clk_ctrl`` after its
 synchronizer has released.
 
 5.4 Both resets
 ---------------
 
-With both pins low, ``CLK_SEL`` returns to 0 and the switch selects ``clk_a``. The assertion can cut a short pulse on
+With both pins low, ``CLK_SEL`` returns to 0 with SWITCH_IE, SWITCH_DONE is cleared, and the switch selects
+``clk_a``. The assertion can cut a short pulse on
 the core clock, which is harmless because every core and control flop is in reset at the same time.
 
 6. Test
@@ -246,6 +265,14 @@ function. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 
 1,039 or 1,040 each, and chain 7 the control domain's 181. Each chain puts its falling-edge flops first, so no lockup
 latch is needed. The flops of the clock switch and of the synchronizers are on no chain. ``mannar_dif.scan_chains.txt``
 lists each chain's flops in shift order.
+
+The three registers that release 1.2 added (a pending switch, SWITCH_DONE and SWITCH_IE, specification section 14.3)
+are spare flops, which are not scan flops, so they are on no chain and the chains are those of release 1.1. In capture
+they hold values that the patterns do not set, so pattern generation must take them as unknown sources. That costs the
+stuck-at faults of the 25 cells of the change, about 170 before collapsing, and the faults of ``s_axil_rdata[1]``,
+``s_axil_rdata[2]`` and ``irq`` next-state logic whose effect reaches a scan flop only through them. The figure is a
+count of the cells' pins, not the result of a pattern generator, which the project does not run. The new registers
+are covered by the functional testbench on the ECO netlist.
 
 Shift is timed at 25 MHz in the shift mode, with ``test_mode`` and ``scan_en`` high and both reset pins held high, and
 every chain was simulated shifting through the final netlist. Capture, with ``test_mode`` high and ``scan_en`` low, is

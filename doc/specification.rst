@@ -748,8 +748,9 @@ Activ           the kit's 3.4 um square, outside the rows, around the SRAMs and 
 
 No fill goes on GatPoly, which meets its rule without it, or inside an SRAM's outline on Metal1 to Metal4, which the
 SRAM's LEF obstructs. TopMetal2 is the chip's layer and stays empty, so the kit's global TopMetal2 minimum of 25%
-(TM2.c) cannot be met by the block and stays open in its sign-off: the chip's straps and fill over the block must meet
-it. The fill itself passes the kit's filler rules (``make fill-rules``).
+(TM2.c) cannot be met by the block. The chip's straps and fill over the block must meet it, so it stays open only in
+the density configuration of section 14, which the block's own sign-off leaves out. The fill itself passes the kit's
+filler rules (``make fill-rules``).
 
 Sign-off extracts parasitics from the database, which holds no fill, so the signed-off timing leaves the fill out. Its
 effect is measured by ``make fill-rc``: the fill is loaded into a copy of the final database as the wires of a
@@ -806,8 +807,12 @@ Run                   Content
 The level ``mannar_dif`` is signed off by the ``signoff`` command with the configuration ``signoff/mannar_dif.toml``,
 which includes the specification's locked limits. The modes are ``cellular``, ``general`` and ``shift``, in that order,
 each at the slow, typical and fast corners of the PDK. The static drop is analyzed with the feed points of section
-11.3, which the configuration includes from ``signoff/mannar_dif.feeds.toml``. The project's own scripts cover what the
-command does not measure.
+11.3, which the configuration includes from ``signoff/mannar_dif.feeds.toml``. The block is judged as a block, so the
+kit's density rules, whose TopMetal2 rule only the chip can meet, run once on each release's filled GDS in
+``signoff/mannar_dif_density.toml``, and the kit's extra DRC rules in ``signoff/mannar_dif_extra.toml``. Release 1.2's
+layout is the ECO of section 14.3, signed off with ``signoff/mannar_dif_eco.toml``. ``make signoff`` runs both the
+release 1.1 configuration on the rebuilt start and the ECO's. The project's own scripts cover what the command does not
+measure, and run on the final layout, which is the ECO's from release 1.2 on.
 
 =======================================  =================================================================
 Target                                   Script
@@ -826,6 +831,7 @@ east window of the hand-off views        ``scripts/handoff/east_window.py``
 spare map and utilization                ``scripts/handoff/spare_map.tcl``
 fill against the kit's filler rules      ``scripts/fill/fill_rules.py``
 base layers against a release            ``scripts/release/base_check.py``
+every mask layer of an ECO against base  ``scripts/release/mask_diff.py``
 wiring of an ECO's unchanged nets        ``eco/held_wires.py``
 stage figures and machine of a build     ``scripts/runs/stage_figures.py`` (report)
 =======================================  =================================================================

@@ -146,9 +146,9 @@ lef-check-cases:
 # ------------------------------------------------------------------------------
 # The bench and gatesim logs may come from different sign-off folders. The run
 # label has no default, so that a document never names the wrong run.
-SWITCH_SIGNOFF ?= build/signoff/mannar_dif
+SWITCH_SIGNOFF ?= build/signoff/mannar_dif_eco
 SWITCH_GATESIM ?= $(SWITCH_SIGNOFF)
-SWITCH_PULSE   ?= build/own014_pulse.log
+SWITCH_PULSE   ?= build/eco/layout/pulse.log
 SWITCH_DOC     ?= doc/switch_test.rst
 SWITCH_CASES   := tests/cases/switch_report
 
@@ -184,7 +184,7 @@ switch-report-fault:
 # routing to draw, so give it with an empty PICTURE_DENSITY.
 .PHONY: picture
 
-PICTURE_DB      ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE_DB      ?= $(ECO_BUILD)/eco.odb
 PICTURE_BUILD   ?= build/picture
 PICTURE_PNG     ?= doc/figures/layout.png
 PICTURE_DENSITY ?= doc/figures/layout_density.png

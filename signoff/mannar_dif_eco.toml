@@ -30,13 +30,13 @@ keep   = ["clock_tree", "placement", "base_layers", "pins", "pin_order", "outlin
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only ECO on spare cells changes routing on Metal1 to Metal5 and their vias alone"
 
-# The route lists 60 nets: the 58 that eco/switch_done/netlist.tcl changes (17
-# taps, CLK_SEL's reset, 28 new nets and 12 tie nets that spares left) and 2
-# held nets that a routing violation released. No spare diode was needed.
+# The route lists 63 nets: the 60 that eco/switch_done/netlist.tcl changes (17
+# taps, CLK_SEL's reset, 29 new nets and 13 tie nets that spares left) and 3
+# held nets that routing violations released. No spare diode was needed.
 [[goal]]
 figure = "nets_rerouted"
-min    = 60
-max    = 60
+min    = 63
+max    = 63
 
 # The block is judged as a block, as in the release's sign-off.
 [decks]

@@ -352,6 +352,59 @@ dict for {output iterm} $moved_pins {
     $iterm connect $net_of($output)
 }
 
+# ------------------------------------------------------------------------------
+# Fanout of the taps
+# ------------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on every tap. A tap that the change takes
+# past it gets a spare buffer near its driver, which drives the new gates' pins
+# and, scan inputs first, as many of the tap's loads as bring the tap back to
+# the limit.
+set fanout_limit 8
+proc input_pins {net} {
+    lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+foreach {role name driver_master meaning} $taps {
+    set net $tap($role)
+    set loads [input_pins $net]
+    if {[llength $loads] <= $fanout_limit} continue
+
+    lassign [centre [[$net getFirstOutput] getInst]] x y
+    set buffer [take buf $x $y]
+    set buffered [new_net ${role}_buffered]
+    $buffer setDoNotTouch 0
+    set tie [[$buffer findITerm A] getNet]
+    set mark [$tie isDoNotTouch]
+    $tie setDoNotTouch 0
+    [$buffer findITerm A] disconnect
+    $tie setDoNotTouch $mark
+    changed $tie
+    [$buffer findITerm X] connect $buffered
+    [$buffer findITerm A] connect $net
+    lappend used $buffer ${role}_buffered
+
+    set spare_pins {}
+    set scan_pins {}
+    set other_pins {}
+    foreach iterm $loads {
+        if {[string match spare_* [[$iterm getInst] getName]]} {
+            lappend spare_pins $iterm
+        } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend scan_pins $iterm
+        } else {
+            lappend other_pins $iterm
+        }
+    }
+    set excess [expr {[llength $loads] + 1 - $fanout_limit}]
+    set moving [lrange [concat $spare_pins $scan_pins $other_pins] 0 [expr {max($excess, [llength $spare_pins]) - 1}]]
+    foreach iterm $moving {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    puts [format "NETLIST fanout: %s (%s) had %d loads, %s now drives %d of them" $role [$net getName] \
+        [llength $loads] [$buffer getName] [llength $moving]]
+}
+
 # Register outputs that no gate reads stay open
 foreach {register next} $registers {
     foreach pin {Q Q_N} {

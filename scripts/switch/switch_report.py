@@ -25,7 +25,7 @@ PLACES = ("sinks", "clk_fwd")
 SWITCH_LINE = re.compile(
     r"SWITCH (?P<number>\d+) from=(?P<source>clk_[ab]) to=(?P<target>clk_[ab]) sweep=(?P<sweep>\d+)"
     r" cycles=(?P<cycles>\d+) high_ns=(?P<high>\d+\.\d+) low_ns=(?P<low>\d+\.\d+)"
-    r" compare=(?P<compare>pass|fail)$")
+    r" compare=(?P<compare>pass|fail) switch_ie=(?P<ie>[01]) switch_done=(?P<done>pass|fail)$")
 TOTAL_LINE = re.compile(
     r"SWITCH total switches=(?P<switches>\d+) cycles=(?P<cycles>\d+)"
     r" high_ns=(?P<high>\d+\.\d+) low_ns=(?P<low>\d+\.\d+)$")
@@ -88,6 +88,8 @@ def parse_bench(path):
                     "high": float(entry["high"]),
                     "low": float(entry["low"]),
                     "compare": entry["compare"],
+                    "ie": int(entry["ie"]),
+                    "done": entry["done"],
                 }
                 continue
             match = TOTAL_LINE.match(line)
@@ -143,6 +145,8 @@ def bench_failures(name, run):
     for index, switch in sorted(run["switches"].items()):
         if switch["compare"] != "pass":
             problems.append("%s: switch %d, trace compare of sweep %d failed" % (name, index, switch["sweep"]))
+        if switch["done"] != "pass":
+            problems.append("%s: switch %d, SWITCH_DONE or irq check failed" % (name, index))
     if run["closing"]["wrong"]:
         problems.append("%s: %d wrong points in the closing compare" % (name, run["closing"]["wrong"]))
     if run["total"]["cycles"] >= CYCLE_LIMIT:
@@ -156,7 +160,7 @@ def check_sequence(reference, name, run):
     """Every run must make the same switches before the same sweeps."""
     for index, switch in run["switches"].items():
         expected = reference["switches"][index]
-        for key in ("source", "target", "sweep"):
+        for key in ("source", "target", "sweep", "ie"):
             if switch[key] != expected[key]:
                 raise ReportError("%s: switch %d has %s=%s, the RTL run %s" % (name, index, key, switch[key],
                                                                                expected[key]))
@@ -254,6 +258,7 @@ def worst(runs, index):
         "high": min(entry["high"] for entry in entries),
         "low": min(entry["low"] for entry in entries),
         "compare": "pass" if all(entry["compare"] == "pass" for entry in entries) else "fail",
+        "done": "pass" if all(entry["done"] == "pass" for entry in entries) else "fail",
     }
 
 
@@ -280,12 +285,16 @@ def render(label, rtl, gates, pulse, sources):
         "core clock alternates between ``clk_a`` and ``clk_b`` and every switch is followed by a sweep on the new "
         "source. The video beats, result registers and trace points of every sweep are compared with the reference "
         "model, and every phase of ``clk_fwd`` is measured. After the last sweep its trace is also compared over "
-        "all {:,} points, outside the cycle count.".format(POINTS))
+        "all {:,} points, outside the cycle count. Every second switch sets ``SWITCH_IE``, and after every switch "
+        "``SWITCH_DONE`` and ``irq`` are checked and the bit is cleared by a write of one.".format(POINTS))
     out += paragraph("The per-switch figures are defined in this table.")
     out += table(["Figure", "Definition"], [
         ["Cycles", "core cycles from the ``CLK_SEL`` write until ``CLK_STATUS`` shows the new source running"],
         ["High, low (ns)", "shortest phase at ``clk_fwd`` from the write to the end of the next sweep's checks"],
         ["Compare", "next sweep's trace, from point 0 to two past its last changed point, against the model"],
+        ["``SWITCH_IE``", "interrupt enable written with the switch"],
+        ["``SWITCH_DONE``", "set after the switch settled and not before, ``irq`` as ``SWITCH_IE`` asks, cleared by "
+                            "a write of one"],
         ["Total cycles", "core cycles from the end of the case setup to the end of the last sweep's checks"],
     ])
     out.append("")
@@ -298,8 +307,10 @@ def render(label, rtl, gates, pulse, sources):
     rows = []
     for index, switch in sorted(rtl["switches"].items()):
         rows.append([index, "``%s``" % switch["source"], "``%s``" % switch["target"], switch["sweep"],
-                     switch["cycles"], phase(switch["high"]), phase(switch["low"]), switch["compare"]])
-    out += table(["Switch", "From", "To", "Sweep", "Cycles", "High (ns)", "Low (ns)", "Compare"], rows)
+                     switch["cycles"], phase(switch["high"]), phase(switch["low"]), switch["compare"], switch["ie"],
+                     switch["done"]])
+    out += table(["Switch", "From", "To", "Sweep", "Cycles", "High (ns)", "Low (ns)", "Compare", "SWITCH_IE",
+                  "SWITCH_DONE"], rows)
     out.append("")
 
     # Gates
@@ -321,17 +332,17 @@ def render(label, rtl, gates, pulse, sources):
     out.append("")
     out += paragraph(
         "Every start made the switches of section 2 before the same sweeps. The next table gives the worst of "
-        "the four starts for each switch, that is the most cycles and the shortest phases, and a compare that "
-        "passes only when it passed from every start.")
+        "the four starts for each switch, that is the most cycles and the shortest phases, and a compare and "
+        "``SWITCH_DONE`` result that pass only when they passed from every start.")
     rows = []
     for index in range(1, SWITCHES + 1):
         row = [index]
         for key, _ in NETLISTS:
             entry = worst([gates[key][start] for start in STARTS], index)
-            row += [entry["cycles"], phase(entry["high"]), phase(entry["low"]), entry["compare"]]
+            row += [entry["cycles"], phase(entry["high"]), phase(entry["low"]), entry["compare"], entry["done"]]
         rows.append(row)
-    out += table(["Switch", "Synth cycles", "Synth high", "Synth low", "Synth compare",
-                  "Final cycles", "Final high", "Final low", "Final compare"], rows)
+    out += table(["Switch", "Synth cycles", "Synth high", "Synth low", "Synth compare", "Synth done",
+                  "Final cycles", "Final high", "Final low", "Final compare", "Final done"], rows)
     out.append("")
 
     # Totals
