@@ -71,7 +71,7 @@ The block holds 83 groups of spare cells (1,487 cells, 2.0% of the logic area), 
 to their own tie cells and their outputs open. Spare flops are clocked by the core clock, or by the control clock in
 three groups among the host registers, and are not in the scan chains. ``mannar_dif.spares.txt`` lists them. A change
 of function after tape-out can be made on Metal1 to Metal5 with them, as specification section 14.2 describes.
-Release 1.2 used 25 of them for the switch-done interrupt (specification section 14.3), which the spare map marks as
+Release 1.2 used 26 of them for the switch-done interrupt (specification section 14.3), which the spare map marks as
 used.
 
 The SRAMs lie along the edges, each with its signal pins facing the logic. Their place in the final layout is given in
@@ -266,13 +266,13 @@ function. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 
 latch is needed. The flops of the clock switch and of the synchronizers are on no chain. ``mannar_dif.scan_chains.txt``
 lists each chain's flops in shift order.
 
-The three registers that release 1.2 added (a pending switch, SWITCH_DONE and SWITCH_IE, specification section 14.3)
-are spare flops, which are not scan flops, so they are on no chain and the chains are those of release 1.1. In capture
-they hold values that the patterns do not set, so pattern generation must take them as unknown sources. That costs the
-stuck-at faults of the 25 cells of the change, about 170 before collapsing, and the faults of ``s_axil_rdata[1]``,
-``s_axil_rdata[2]`` and ``irq`` next-state logic whose effect reaches a scan flop only through them. The figure is a
-count of the cells' pins, not the result of a pattern generator, which the project does not run. The new registers
-are covered by the functional testbench on the ECO netlist.
+The three registers that release 1.2 added (a pending switch, SWITCH_DONE and SWITCH_IE, specification section 14.3) are
+spare flops, which are not scan flops, so they are on no chain and the chains are those of release 1.1. In capture they
+hold values that the patterns do not set, so pattern generation must take them as unknown sources. That costs the
+stuck-at faults of the 25 flops and gates of the change, about 170 before collapsing (the spare buffer lies on a scan
+path and stays tested), and the faults of ``s_axil_rdata[1]``, ``s_axil_rdata[2]`` and ``irq`` next-state logic whose
+effect reaches a scan flop only through them. The figure is a count of the cells' pins, not the result of a pattern
+generator, which the project does not run. The new registers are covered by the functional testbench on the ECO netlist.
 
 Shift is timed at 25 MHz in the shift mode, with ``test_mode`` and ``scan_en`` high and both reset pins held high, and
 every chain was simulated shifting through the final netlist. Capture, with ``test_mode`` high and ``scan_en`` low, is
@@ -432,31 +432,37 @@ setup and hold of ``if_tdata[0]`` and ``if_tvalid``.
 9. Figures of the release run
 =============================
 
-The release run of release 1.1 (run 020) built the block from a clean checkout of the release commit with
-``make signoff`` and ``make handoff``. The sign-off gave SIGNOFF OPEN: every check passed, and the one open item is the
-TopMetal2 density of section 2.1. The figures below come from the run, from the project's own checks in it and from
-the hand-off checks, beside those of release 1.0. Slack is the worst over the slow, typical and fast corners.
+The release run of release 1.2 (run 024) built the block from a clean checkout of the release commit with
+``make signoff`` and ``make handoff``. It rebuilt release 1.1, whose sign-off gave SIGNOFF PASS, made the switch-done ECO
+on it, whose own sign-off gave SIGNOFF PASS, and wrote the hand-off from the ECO's layout. The kit's density rules
+(run 026) leave only the chip's TopMetal2 rule of section 2.1 open. The figures below come from the ECO's sign-off,
+from the project's own checks on the ECO's layout and from the hand-off checks, beside those of release 1.1 (run 020).
+Slack is the worst over the slow, typical and fast corners.
 
 ========================================  ==============================================  =====================================  =====================
-Figure                                    Release 1.1 (run 020)                           Release 1.0 (run 017)                  Limit
+Figure                                    Release 1.2 (run 024)                           Release 1.1 (run 020)                  Limit
 ========================================  ==============================================  =====================================  =====================
-setup slack, cellular / general / shift   +0.254 / +0.523 / +1.947 ns                     +0.484 / +0.870 / +2.060 ns            0
-hold slack, cellular / general / shift    +0.116 / +0.116 / +0.094 ns                     +0.113 / +0.032 / +0.071 ns            0
-hold at the east outputs, general, fast   +0.194 ns                                       +0.032 ns                              0
-insertion from ``clk_a`` / ``clk_b``      2.175 / 2.178 ns (slow)                         2.254 / 2.268 ns                       2.7 ns, within 0.3 ns
-skew at the core registers and SRAMs      0.520 ns                                        0.487 ns                               0.6 ns
-shortest core-clock phase, slow/typ/fast  4.043 / 4.051 / 4.058 ns                        4.006 / 4.032 / 4.041 ns               4.0 ns
-worst duty-cycle distortion, slow         32.9 ps                                         63 ps                                  40 ps
-clock-switch test                         20 switches, 21,447 cycles, all traces matched  the same                               50,000 cycles
-static drop, worst net                    0.041% (262 feed points)                        0.038%                                 2%
-power, sustained sweep, typical           43.7 mW                                         42.3 mW                                none
+setup slack, cellular / general / shift   +0.254 / +0.515 / +1.946 ns                     +0.254 / +0.523 / +1.947 ns            0
+hold slack, cellular / general / shift    +0.116 / +0.116 / +0.093 ns                     +0.116 / +0.116 / +0.094 ns            0
+hold at the east outputs, general, fast   +0.194 ns                                       +0.194 ns                              0
+insertion from ``clk_a`` / ``clk_b``      2.175 / 2.178 ns (slow)                         2.175 / 2.178 ns                       2.7 ns, within 0.3 ns
+skew at the core registers and SRAMs      0.520 ns                                        0.520 ns                               0.6 ns
+shortest core-clock phase, slow/typ/fast  4.043 / 4.051 / 4.058 ns                        4.043 / 4.051 / 4.058 ns               4.0 ns
+worst duty-cycle distortion, slow         32.9 ps                                         32.9 ps                                40 ps
+clock-switch test                         20 switches, 21,898 cycles, all traces matched  20 switches, 21,447 cycles             50,000 cycles
+                                          and SWITCH_DONE checked after each
+static drop, worst net                    0.041% (262 feed points)                        0.041%                                 2%
+power, sustained sweep, typical           43.7 mW                                         43.7 mW                                none
 die                                       2464.56 x 1232.28 um                            the same                               3,037,100 um2
-utilization, logic cells and SRAMs        58.4%, 59.1% with the spares                    58.4%                                  none
-constraint read-back, 12 slacks           within 0.1 ps of the sign-off                   within 0.4 ps                          5 ps
-east window, smallest margin              0.326 ns (general, fast, early side)                     0.132 ns                               0
-LEF check, antenna figures included       every item passed                               every item passed, no antenna figures  none
+utilization, logic cells and SRAMs        58.4%, 59.1% with the spares                    58.4%, 59.1% with the spares           none
+ECO                                       26 spares used, 63 nets routed, no cell added,  none                                   metal only
+                                          moved or resized
+constraint read-back, 12 slacks           within 0.2 ps of the sign-off                   within 0.1 ps of the sign-off          5 ps
+east window, smallest margin              0.326 ns (general, fast, early side)            0.326 ns (general, fast, early side)   0
+LEF check, antenna figures included       every item passed                               every item passed                      none
 ========================================  ==============================================  =====================================  =====================
 
-The sign-off ran the kit's DRC deck with its density rules on the filled GDS, and the kit's extra rules ran once on the
-same layout (run 022). It treats the SRAMs as the kit's black boxes in DRC and LVS. The drop figure holds for the
-TopMetal2 rows of section 3.
+The ECO's sign-off does not run the density rules, which run in their own configuration, nor the kit's extra rules,
+which ran once on the same layout (run 025). It treats the SRAMs as the kit's black boxes in DRC and LVS. The drop
+figure holds for the TopMetal2 rows of section 3. The Liberty views were written and checked in one session for each
+mode and corner, because a session with several corners loaded gives the fast view the slow corner's delays.

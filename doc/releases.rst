@@ -11,8 +11,8 @@ Mannar-DIF releases
 ===========
 
 A release of ``mannar_dif`` is a commit of this repository that a release run has built from a clean checkout, signed
-off and turned into hand-off views. Releases are named by commit, because a tag does not travel with the branch. The
-base layers of each release, the GDS layers below Metal1, are recorded as digests (section 4), so that a metal-only
+off and turned into hand-off views. Releases are named by commit, because a tag does not travel with the branch, and the repository keeps no tag. The
+base layers of each release, the GDS layers below Metal1, are recorded as digests (section 5), so that a metal-only
 ECO of the release can show that its rebuilt start still fits the masks already made.
 
 The releases are listed in this table.
@@ -20,10 +20,12 @@ The releases are listed in this table.
 =======  ===========================  ==============  ===============================================================
 Release  Commit                       Release run     Content
 =======  ===========================  ==============  ===============================================================
-1.0      946d944 (tagged ``v1.0``)    017             first release: signed-off layout and hand-off views
+1.0      946d944                      017             first release: signed-off layout and hand-off views
 1.1      d84d57f                      020             spare cells, an ECO stage that routes only changed nets, fill
                                                       and density rules, antenna figures in the LEF, extra DRC
                                                       rules, clock distortion at its cause; RTL unchanged
+1.2      23d80b6                      024             switch-done interrupt as a metal-only ECO on release 1.1's
+                                                      spare cells; only Metal1 to Metal5 and Via1 to Via4 change
 =======  ===========================  ==============  ===============================================================
 
 2. Release 1.0
@@ -69,7 +71,7 @@ IHP SG13G2 kit          no version in ``$PDK_ROOT/ihp-sg13g2``, tree SHA-256    
 ======================  ======================================================================  ================================
 
 Neither the flow scripts nor the kit are a git checkout on this machine, and neither carries a version number. The
-tree digest (section 5.1) stands in for one, and any change to a file of the tree changes it.
+tree digest (section 6.1) stands in for one, and any change to a file of the tree changes it.
 
 2.3 Base layers
 ---------------
@@ -130,10 +132,69 @@ same digests (``make base-check RELEASE=1.1``, 23 passed).
 .. include:: releases/1.1.digests
    :literal:
 
-4. Base-layer digests
+4. Release 1.2
+==============
+
+4.1 Build and sign-off
+----------------------
+
+Release 1.2 is commit ``23d80b646ff17b0f27017d721807c8791643374e``. It is a metal-only ECO of release 1.1: the frozen
+RTL and testbench are those of release 1.1, and the change is ``eco/switch_done`` (specification section 14.3). Run 024
+built it on 2026-12-23 from a clean checkout with an empty build folder, with ``make signoff`` and ``make handoff`` on 8
+flow threads. ``make signoff`` rebuilt release 1.1, whose sign-off (version 1.6d) gave SIGNOFF PASS with 29 checks and
+whose GDS has release 1.1's base-layer digests, then made the ECO on it, whose own sign-off gave SIGNOFF PASS with 30
+checks, and ran the project's checks on the ECO's layout. Every hand-off view passed its check. The block is judged as
+a block: the kit's density rules ran once on the filled GDS (run 026), where the chip's TopMetal2 rule TM2.c is the one
+open item, and the kit's extra rules ran once (run 025). The record of the run is "Run 024: release 1.2".
+
+Against release 1.1 it adds ``CLK_STATUS`` bit 2 (SWITCH_DONE), ``CLK_SEL`` bit 1 (SWITCH_IE) and the switch term of
+``irq``. No cell is added, removed, resized or moved: 26 spare cells (three control-clock flops, 22 gates and a buffer)
+take the function, and 63 nets are routed again with every other net held.
+
+4.2 Tools and kit
+-----------------
+
+``make release-versions`` read the same five versions as for release 1.1 (section 3.2) on the machine of run 024, an
+AMD EPYC with 15 cores of the same kind as run 020's.
+
+4.3 Base layers and mask layers
+-------------------------------
+
+The ECO's start, release 1.1 rebuilt, and the ECO's own filled GDS both have release 1.1's digests (23 of 23), so the
+base masks of release 1.1 serve release 1.2. ``make mask-diff`` compared every layer of the ECO's GDS with the
+rebuilt start. The layers that changed are given in this table, and every other layer is unchanged.
+
+=================  =======  ==============  ==============
+Layer              GDS      Shapes, 1.1     Shapes, 1.2
+=================  =======  ==============  ==============
+Metal1.drawing     8/0           8,555,811       8,555,839
+Metal2.drawing     10/0          4,397,917       4,398,221
+Metal2.filler      10/22           187,073         186,975
+Via1.drawing       19/0          3,121,497       3,121,525
+Via2.drawing       29/0          1,616,281       1,616,415
+Metal3.drawing     30/0          1,840,637       1,841,029
+Metal3.filler      30/22           146,383         146,100
+Via3.drawing       49/0            832,908         832,954
+Metal4.drawing     50/0            183,159         183,234
+Metal4.filler      50/22           130,352         130,218
+Via4.drawing       66/0            207,356         207,348
+Metal5.drawing     67/0             39,062          39,049
+Metal5.filler      67/22           125,573         125,576
+=================  =======  ==============  ==============
+
+The other 29 layers are unchanged: the base layers, the metal pin layers, Metal1's fill, TopVia1 to TopMetal2 and the
+marker layers. Texts are not compared. The shape counts are taken through the hierarchy in top-cell coordinates.
+
+The digests of release 1.2's base layers were written from run 024's ``build/eco/layout/eco.gds`` by ``make
+release-record RELEASE=1.2 RELEASE_RUN=024``. They equal release 1.1's.
+
+.. include:: releases/1.2.digests
+   :literal:
+
+5. Base-layer digests
 =====================
 
-4.1 Purpose
+5.1 Purpose
 -----------
 
 A metal-only ECO of a release rebuilds the release's layout from its commit and then changes metal only, so its metal
@@ -141,7 +202,7 @@ has to fit the base masks already made. A change of tool or kit between the rele
 while every sign-off check still passes. The ECO must therefore run ``make base-check RELEASE=X`` on the GDS of its
 rebuilt start, and must stop when the check fails.
 
-4.2 Layers
+5.2 Layers
 ----------
 
 The layers are taken from the kit's KLayout layer table (``libs.tech/klayout/tech/sg13g2.lyp``). The table lists the
@@ -154,7 +215,7 @@ The other layers of run 017's GDS are not digested. Besides the metals and vias 
 marker (25/0), TEXT (63/0), Recog.diode (99/31), prBoundary (189/4) and 235/4. The kit's table does not name 235/4,
 which comes with two of the kit's SRAM cells (``RSC_IHPSG13_CDLYX1`` and ``RM_IHPSG13_1P_COLCTRL2``).
 
-4.3 Digest
+5.3 Digest
 ----------
 
 ``scripts/release/layer_digest.py`` reads the GDS with KLayout's Python module and takes each shape of a layer through
@@ -173,7 +234,7 @@ The script stops with FAIL on a missing GDS or table, a missing top cell, a data
 that is placed but not defined in the GDS, and a shape without area on a digested layer. On run 017's GDS it took
 about 65 s with two worker processes and at most 1.7 GB of resident memory in one process, for 23.0 million shapes.
 
-4.4 Check
+5.4 Check
 ---------
 
 ``scripts/release/base_check.py`` compares the digests of the GDS under check with the release's committed file
@@ -181,10 +242,10 @@ layer by layer, on name, GDS number, shape count and digest. It prints a PASS or
 on any differing or missing layer, on a missing file, on a file not written by ``layer_digest.py`` and on a line it
 cannot parse. The last line is ``BASE CHECK PASSED`` or ``BASE CHECK FAILED`` with the differing layers.
 
-5. Targets
+6. Targets
 ==========
 
-5.1 Make targets
+6.1 Make targets
 ----------------
 
 The targets are defined in ``scripts/release/release.mk``. They never start the flow, and the digest targets fail on a
@@ -206,6 +267,11 @@ Target                                               Action
                                                      alone
 ``base-check-reshape``                               passes only when ``base-check`` passes on a copy of the release
                                                      GDS in another hierarchy and shape order
+``mask-diff``                                        digests every layer of ``MASK_ECO`` and ``MASK_BASE`` and fails
+                                                     unless only Metal1 to Metal5 and Via1 to Via4 (fill included)
+                                                     differ
+``mask-diff-fault``                                  passes only when ``mask-diff`` fails on a copy of the ECO's GDS
+                                                     with one Activ shape moved by 0.01 um
 ===================================================  ==============================================================
 
 The variables of the targets are given in this table.
@@ -224,7 +290,7 @@ Variable            Default                                                 Mean
 ``RELEASE_PYTHON``  ``$PYTHON_EXE``                                         Python with the KLayout module
 ==================  ======================================================  ===========================================
 
-5.2 Check runs
+6.2 Check runs
 --------------
 
 The check and its two test targets were run on run 017's GDS, with the results given in this table. The last row
@@ -243,6 +309,9 @@ Target                        Result
 ``base-check-fault``          FAIL base-check-fault, as it must, because ``base-check`` passed 23 of 23 on the
 with a shift of 0             copy whose one placement was flattened and no shape moved
 ============================  ================================================================================
+
+``mask-diff`` gave every one of 42 layers unchanged between run 020's GDS and release 1.1 rebuilt (run 023), and
+``mask-diff-fault`` saw it fail on Activ.drawing of a copy of an ECO GDS with one shape moved.
 
 No rebuild of release 1.0 with today's tools was made, so whether they give the release's base layers again is not
 known yet.

@@ -777,8 +777,8 @@ test enable of every clock gate, so that gated registers shift.
 The reference model (``model/``) implements sections 5 to 7 bit for bit at the transaction level. It generates the
 test cases in ``tests/cases/`` (stimulus, settings and expected results), which the self-checking testbench
 (``tb/mannar_dif_tb.sv``) reads. The testbench drives the west stream and the AXI4-Lite port, and compares every east
-beat, every trace point after each sweep, and the result and verdict registers with the model. Its runs are listed
-below. Each one passes only when every comparison matches and no assertion fires.
+beat, every trace point after each sweep, and the result and verdict registers with the model. From release 1.2 the
+testbench is the frozen one with ``eco/switch_done/tb.patch`` applied to a copy. Its runs are listed below. Each one passes only when every comparison matches and no assertion fires.
 
 ====================  ==========================================================================================
 Run                   Content
@@ -786,7 +786,10 @@ Run                   Content
 ``test=workload``     sustained sweep at C = 4, one sample every four cycles, 1,024 points, channel power;
                       prints the figures ``cycles_per_sample`` and ``latency_cycles``, and gives the activity for power
 ``test=switch``       twenty ``CLK_SEL`` switches between short sweeps in under 50,000 cycles, every phase of
-                      ``clk_fwd`` measured (``core_pulse_min_ns``), traces compared after each switch
+                      ``clk_fwd`` measured (``core_pulse_min_ns``), traces compared after each switch; from
+                      release 1.2 SWITCH_DONE and ``irq`` after each switch with SWITCH_IE set on every second,
+                      a switch with SWITCH_IE at 0 then one at 1, writes naming the running source, refused writes,
+                      and write-one clears at offsets around the set
 ``test=rbw256``       256 taps (C = 128) from the second coefficient set
 ``test=traces``       max hold and averaging over several sweeps
 ``test=cpower``       three-segment ACLR that passes and fails on each side, overlapping mask segments, an ordering error
@@ -795,10 +798,13 @@ Run                   Content
 ``test=fullscale``    a full-scale bucket of 30,000 samples and a full-scale segment of 1,024 bins
 ``test=general``      a sweep on ``clk_b``, and the control reset alone in mid-sweep
 ``test=resets``       the core reset alone in mid-sweep, accesses in the first cycle after each reset and around the
-                      end of the SLVERR window, and the core reset at several offsets around a coefficient write
+                      end of the SLVERR window, and the core reset at several offsets around a coefficient write;
+                      from release 1.2 switches and clears in core reset and a second write while a stopped
+                      source holds the switch
 ``test=hostread``     host trace reads at every offset of the read-modify-write, and SRAM window accesses in a sweep
 ``test=events``       every interrupt and its enable, LATE, POINTS_LOST, varied bucket lengths, full segment lists,
-                      writes to read-only registers, control resets in mid-access, and test mode at the ports
+                      writes to read-only registers, control resets in mid-access, and test mode at the ports; from
+                      release 1.2 control resets alone and both resets with SWITCH_DONE and SWITCH_IE set
 ====================  ==========================================================================================
 
 14. Sign-off
@@ -930,7 +936,11 @@ Spare kind                     Used    Function
 ``sg13g2_a21oi_1``             4       SWITCH_DONE hold, ``irq`` next state, read data of bits 1 and 2
 ``sg13g2_xor2_1``              1       switch start, from the next and present ``CLK_SEL``
 ``sg13g2_inv_2``               4       switch start, ``irq`` next state, read data terms of bits 1 and 2
+``sg13g2_buf_2``               1       the DECODE state's register, which would drive 9 pins, one over the
+                                       kit's limit: it takes the new gate and the scan input of the next flop
 =============================  ======  ======================================================================
 
-The three control-clock flops that the change does not use and every other spare stay free. Gates come from six
-groups around the host registers, because the nearest groups each hold one gate of a kind.
+The three control-clock flops that the change does not use and every other spare stay free. The 26 spares come from
+six groups around the host registers, 29 to 321 um from the middle of the taps, because each group holds one gate of a
+kind. The change touches 60 nets: the 17 taps, the reset of ``CLK_SEL``, 29 new nets and 13 tie nets that the spares
+leave. Release 1.2's route also released three held nets from routing violations, so it lists 63 (run 024).

@@ -36,6 +36,10 @@ Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)
 020    d84d57f (1.1, clean)       release         +0.254    0          +0.094        0           0       1,135,265   ``020-release.rst``
 021    d84d57f, trial ECO         ECO sign-off    +0.254    0          +0.094        0           0       1,135,265   ``021-trial-eco.rst``
 022    run 020's layout           extra DRC       n/a       n/a        n/a           n/a         n/a     n/a         ``022-extra-rules.rst``
+023    d84d57f (1.1, clean)       GDS, rebuild    n/a       n/a        n/a           n/a         0       n/a         ``023-base-rebuild.rst``
+024    23d80b6 (1.2, clean)       release, ECO    +0.254    0          +0.093        0           0       1,135,265   ``024-release.rst``
+025    run 024's layout           extra DRC       n/a       n/a        n/a           n/a         EXTRA   n/a         ``025-extra-rules.rst``
+026    run 024's layout           density         n/a       n/a        n/a           n/a         TM2.c   n/a         ``026-density.rst``
 =====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =================================
 
 Area is the standard-cell area with buffers for synthesis, the design area with the SRAMs for placement, and the
@@ -43,5 +47,5 @@ standard-cell area for the sign-off runs. From run 009 on, the figures are the s
 corner. Run 009 counts its 37 minimum-area markers under DRC of the router's checker, while the KLayout deck found none.
 
 From run 018 on, each record names the machine that ran it and gives the figures of each stage from
-``make stage-figures``, so that a rebuild elsewhere can be compared stage by stage. Runs 018 to 022 ran on an AMD EPYC
+``make stage-figures``, so that a rebuild elsewhere can be compared stage by stage. Runs 018 to 026 ran on an AMD EPYC
 with 15 cores.

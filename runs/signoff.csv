@@ -23,11 +23,11 @@ mannar_dif_eco,core_area_um2,2.95297e+06
 mannar_dif_eco,die_area_um2,3.03703e+06
 mannar_dif_eco,excepted_endpoints,428
 mannar_dif_eco,exceptions,14
-mannar_dif_eco,hold_slack_ns,0.093518
+mannar_dif_eco,hold_slack_ns,0.093417
 mannar_dif_eco,max_delays_ns,8
 mannar_dif_eco,period_ns,8.138
-mannar_dif_eco,power_mw,43.6825
-mannar_dif_eco,setup_slack_ns,0.253653
-mannar_dif_eco,synth_cells,121264
-mannar_dif_eco,timed_endpoints,61330
-mannar_dif_eco,wire_length_um,3.19808e+06
+mannar_dif_eco,power_mw,43.686
+mannar_dif_eco,setup_slack_ns,0.253602
+mannar_dif_eco,synth_cells,121626
+mannar_dif_eco,timed_endpoints,61345
+mannar_dif_eco,wire_length_um,3.20453e+06

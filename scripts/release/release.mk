@@ -10,6 +10,7 @@ RELEASE_BUILD  ?= build/release
 RELEASE_DOC    ?= doc/releases
 RELEASE_TABLE  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 RELEASE_LABEL  ?= $(RELEASE_GDS)
+RELEASE_GDS_NAME ?= $(RELEASE_GDS)
 RELEASE_JOBS   ?= 2
 RELEASE_PYTHON ?= $(PYTHON_EXE)
 
@@ -45,7 +46,7 @@ release-record:
 	$(if $(RELEASE_RUN),,$(error RELEASE_RUN is not set, the run that built release $(RELEASE)))
 	@test ! -e $(RELEASE_DOC)/$(RELEASE).digests || \
 	    { echo "FAIL release-record: $(RELEASE_DOC)/$(RELEASE).digests exists already"; exit 1; }
-	$(call release_digests,$(RELEASE_DOC)/$(RELEASE).digests,run $(RELEASE_RUN)$(comma) build/flow/results/6_final.gds)
+	$(call release_digests,$(RELEASE_DOC)/$(RELEASE).digests,run $(RELEASE_RUN)$(comma) $(RELEASE_GDS_NAME))
 
 # ------------------------------------------------------------------------------
 # Base layers against a release
