@@ -194,6 +194,11 @@ ends on bit 1 may read bit 2 still at 0. ``irq`` also carries the core interrupt
 ``IRQ_STATUS`` and ``CLK_STATUS``. A write that names the source already running starts no switch and leaves
 SWITCH_DONE as it was.
 
+Both sources must run during a switch. A write that selects a stopped source while the core runs stops the core clock
+until that source starts, and the slave waits for the core with no time-out, so the host port takes no other access
+meanwhile. While the core is held in reset a ``CLK_SEL`` write is taken at once, so a switch to a stopped source can
+be undone there by a second write.
+
 ``clk_fwd`` follows the core clock through the switch, so the east neighbor sees the source change without a short
 phase. The switch test repeats this twenty times between short sweeps, and its results are in the clock-switch test
 document.
