@@ -38,7 +38,7 @@ Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)
 022    run 020's layout           extra DRC       n/a       n/a        n/a           n/a         n/a     n/a         ``022-extra-rules.rst``
 023    d84d57f (1.1, clean)       GDS, rebuild    n/a       n/a        n/a           n/a         0       n/a         ``023-base-rebuild.rst``
 024    23d80b6 (1.2, clean)       release, ECO    +0.254    0          +0.093        0           0       1,135,265   ``024-release.rst``
-025    run 024's layout           extra DRC       n/a       n/a        n/a           n/a         EXTRA   n/a         ``025-extra-rules.rst``
+025    run 024's layout           extra DRC       n/a       n/a        n/a           n/a         0       n/a         ``025-extra-rules.rst``
 026    run 024's layout           density         n/a       n/a        n/a           n/a         TM2.c   n/a         ``026-density.rst``
 =====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =================================
 

@@ -31,7 +31,11 @@ base-layer digests, and then made the ECO, whose sign-off gave **SIGNOFF PASS** 
 nothing added, removed, resized or moved). The block is judged as a block. The kit's density rules ran once on the
 filled GDS of release 1.2 (run 026), where the chip's TopMetal2 rule TM2.c is the one open item, and the kit's extra
 DRC rules ran once as well (run 025). The project's own checks and every hand-off check passed. The frozen RTL and
-testbench (commit ee94a32) are unchanged; release 1.2's function is the patched copy of `eco/switch_done`.
+testbench (commit ee94a32) are unchanged; release 1.2's function is the patched copy of `eco/switch_done`. Before the
+release, release 1.1 was rebuilt from its own commit d84d57f ([run 023](runs/023-base-rebuild.rst)): its 23 base
+layers have release 1.1's digests and all 42 layers equal run 020's GDS. That machine was of the same kind as run 020's
+(AMD EPYC, 15 cores), so nothing is claimed across kinds of machine. Every figure below and the picture come from run
+024 of commit 23d80b6 unless the row names another run.
 
 ## Targets and results
 
@@ -53,7 +57,7 @@ Each figure names the run that gave it; runs are recorded in [runs/](runs/README
 | Slew, capacitance, fanout | Liberty | clean | clean | 024, sign-off | met |
 | Routing, LVS, parasitics, antennas | clean | clean | clean | 024, sign-off | met |
 | DRC, kit deck | clean | 0 markers | 0 | 024, sign-off | met |
-| DRC, the kit's extra rules | clean | EXTRA_RESULT | 0 markers of 862 rules | 025 | EXTRA_STATE |
+| DRC, the kit's extra rules | clean | 0 markers of 862 rules | 0 markers of 862 rules (run 022) | 025 | met |
 | Density, the kit's rules on the filled GDS | clean | every rule but TM2.c (TopMetal2 0% against 25%, the chip's layer) | the same | 026, `signoff/mannar_dif_density.toml` | open, chip's item |
 | Static IR drop | 2% per rail | 0.041% (262 feed points) | 0.041% | 024, sign-off | met |
 | Power at the sustained sweep | | 43.7 mW (typical corner) | 43.7 mW | 024, sign-off | |
