@@ -4,9 +4,10 @@
 # ==============================================================================
 
 # Usage: HANDOFF_DB=build/flow/results/6_final.odb SPARE_MAP=mannar_dif.spares.txt
+#        [SPARE_RELEASES="1.2=build/eco/layout 1.3=build/eco13/layout"]
 #        openroad -no_init -exit scripts/handoff/spare_map.tcl
-# Exits with 1 when the database holds no spare or a spare flop's clock does
-# not trace back to the clock switch.
+# Exits with 1 when the database holds no spare, a spare flop's clock does
+# not trace back to the clock switch, or a used spare is in no ECO's list.
 
 read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
@@ -65,6 +66,34 @@ proc spare_use {instance} {
     return free
 }
 
+# The release that used each spare, from each ECO's build folder: the spares
+# of its netlist change and the diodes of its route
+set used_by [dict create]
+foreach entry [expr {[info exists ::env(SPARE_RELEASES)] ? $::env(SPARE_RELEASES) : {}}] {
+    if {![regexp {^([0-9.]+)=(.+)$} $entry -> release folder]} {
+        puts "FAIL spare_map: unparsed SPARE_RELEASES entry $entry"
+        exit 1
+    }
+    if {![file exists $folder/used_spares.txt]} {
+        puts "FAIL spare_map: release $release has no $folder/used_spares.txt"
+        exit 1
+    }
+    foreach list [list $folder/used_spares.txt $folder/diodes.txt] {
+        if {![file exists $list]} continue
+        set handle [open $list]
+        foreach line [split [read $handle] "\n"] {
+            if {[string trim $line] eq ""} continue
+            set name [lindex $line 0]
+            if {[dict exists $used_by $name]} {
+                puts "FAIL spare_map: $name is listed by release [dict get $used_by $name] and by release $release"
+                exit 1
+            }
+            dict set used_by $name $release
+        }
+        close $handle
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Map
 # ------------------------------------------------------------------------------
@@ -91,9 +120,10 @@ if {![llength $spares]} {
 
 set map [open $::env(SPARE_MAP) w]
 puts $map "# Spare cells of mannar_dif, written by scripts/handoff/spare_map.tcl from [file tail $::env(HANDOFF_DB)]"
-puts $map "# Place is the lower-left corner in um; domain is the clock of a flop; use is free or used by an ECO."
+puts $map "# Place is the lower-left corner in um; domain is the clock of a flop; use is free, used, or the release whose ECO used it."
 puts $map [format "%-24s %-22s %10s %10s %-6s %-7s %s" "# instance" "cell" "x" "y" "orient" "domain" "use"]
 set used 0
+set unlisted {}
 set unclocked {}
 set flops [dict create]
 foreach instance [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $spares] {
@@ -110,6 +140,14 @@ foreach instance [lsort -command {apply {{a b} { string compare [$a getName] [$b
     set use [expr {[string match sg13g2_tie* [[$instance getMaster] getName]] ? "-" : [spare_use $instance]}]
     if {$use eq "used"} {
         incr used
+        if {[dict exists $used_by [$instance getName]]} {
+            set use [dict get $used_by [$instance getName]]
+            dict unset used_by [$instance getName]
+        } elseif {[info exists ::env(SPARE_RELEASES)]} {
+            lappend unlisted [$instance getName]
+        }
+    } elseif {[dict exists $used_by [$instance getName]]} {
+        lappend unlisted [$instance getName]
     }
     puts $map [format "%-24s %-22s %10.2f %10.2f %-6s %-7s %s" [$instance getName] [[$instance getMaster] getName] \
                    [microns $x] [microns $y] [$instance getOrient] $domain $use]
@@ -125,6 +163,10 @@ puts [format "UTILIZATION logic cells and SRAMs %.1f%% of the core, %.1f%% with 
           [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_area}]]
 if {[llength $unclocked]} {
     puts "FAIL spare_map: [llength $unclocked] spare flops without a traced clock: [lrange $unclocked 0 4]"
+    exit 1
+}
+if {[llength $unlisted] || [dict size $used_by]} {
+    puts "FAIL spare_map: used spares in no ECO's list, or listed spares not used: [concat $unlisted [dict keys $used_by]]"
     exit 1
 }
 puts "PASS spare_map: [llength $spares] spares written to $::env(SPARE_MAP)"

@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--release", required=True)
     parser.add_argument("--committed", required=True, help="the release's digests file in doc/releases")
     parser.add_argument("--digests", required=True, help="digests of the GDS under check")
+    parser.add_argument("--scope", default="layers below Metal1", help="what the digests cover, for the verdict")
     args = parser.parse_args()
 
     failures = []
@@ -90,7 +91,7 @@ def main():
     if differing:
         print("BASE CHECK FAILED: release %s, differing layers: %s" % (args.release, " ".join(differing)))
         sys.exit(1)
-    print("BASE CHECK PASSED: release %s, %d layers below Metal1 unchanged" % (args.release, passed))
+    print("BASE CHECK PASSED: release %s, %d %s unchanged" % (args.release, passed, args.scope))
 
 
 if __name__ == "__main__":

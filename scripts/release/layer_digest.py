@@ -5,6 +5,7 @@
 # ============================================================================
 #
 # $PYTHON_EXE scripts/release/layer_digest.py --gds GDS --top CELL --table LYP --out FILE [--label TEXT] [--jobs N]
+#     [--every-layer]
 
 import argparse
 import hashlib
@@ -76,6 +77,35 @@ def base_layers(table_path):
         layers.append(("%s.%s" % (layer_name, purpose), layer, datatype))
     if not layers:
         fail("no front-end layer in %s" % table_path)
+    return layers
+
+
+# Every layer that the GDS holds, named from the table where it names it
+def every_layer(table_path, gds_path, top_name):
+    names = {}
+    try:
+        root = ElementTree.parse(table_path).getroot()
+    except (OSError, ElementTree.ParseError) as error:
+        fail("cannot read the layer table %s: %s" % (table_path, error))
+    for properties in root.iter("properties"):
+        name = properties.findtext("name")
+        source = properties.findtext("source")
+        if not source or not name:
+            continue
+        try:
+            layer, datatype = (int(part) for part in source.split("@")[0].split("/"))
+        except ValueError:
+            fail("unparsed source '%s' of %s in %s" % (source, name, table_path))
+        names.setdefault((layer, datatype), name)
+
+    layout, top = open_layout(gds_path, top_name)
+    if top is None:
+        fail("no cell %s in %s" % (top_name, gds_path))
+    numbers = sorted({(info.layer, info.datatype) for info in
+                      (layout.get_info(index) for index in layout.layer_indexes())})
+    layers = [(names.get(number, "%d/%d" % number), number[0], number[1]) for number in numbers]
+    if len({layer[0] for layer in layers}) != len(layers):
+        fail("the table gives two GDS layers of %s one name" % gds_path)
     return layers
 
 
@@ -189,6 +219,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--label", help="how the first line names the GDS (default: its path)")
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--every-layer", action="store_true",
+                        help="every layer in the GDS, metal and fill included, in place of those below Metal1")
     args = parser.parse_args()
 
     if not os.path.isfile(args.gds):
@@ -196,8 +228,12 @@ def main():
     if not os.path.isfile(args.table):
         fail("missing layer table %s" % args.table)
 
-    layers = base_layers(args.table)
-    print("Layers below %s from %s:" % (FIRST_METAL, args.table))
+    if args.every_layer:
+        layers = every_layer(args.table, args.gds, args.top)
+        print("Every layer of %s, named from %s:" % (args.gds, args.table))
+    else:
+        layers = base_layers(args.table)
+        print("Layers below %s from %s:" % (FIRST_METAL, args.table))
     for name, layer, datatype in layers:
         print("  %-22s %d/%d" % (name, layer, datatype))
 
@@ -239,7 +275,7 @@ def main():
 
     degenerate = sum(result[4] for result in results.values())
     if degenerate:
-        fail("%d shapes without area below %s in %s" % (degenerate, FIRST_METAL, args.gds))
+        fail("%d shapes without area in the digested layers of %s" % (degenerate, args.gds))
 
     # Digest file
     label = args.label or args.gds

@@ -17,7 +17,7 @@ RELEASE_PYTHON ?= $(PYTHON_EXE)
 comma := ,
 
 .PHONY: release-versions release-digests release-record base-check base-check-fault base-check-reshape mask-diff \
-        mask-diff-fault
+        mask-diff-fault layer-record layer-check layer-check-fault
 
 # ------------------------------------------------------------------------------
 # Tool and kit versions
@@ -60,6 +60,32 @@ base-check:
 	    --digests $(RELEASE_BUILD)/digests.txt
 
 # ------------------------------------------------------------------------------
+# Every layer against a release
+# ------------------------------------------------------------------------------
+# A release made by ECO on an earlier ECO also records every layer of the GDS
+# that it handed off, metal and fill included, because the next ECO must start
+# from exactly that layout.
+layer-record:
+	$(if $(RELEASE),,$(error RELEASE is not set, for example make layer-record RELEASE=1.2 RELEASE_RUN=024))
+	$(if $(RELEASE_RUN),,$(error RELEASE_RUN is not set, the run that built release $(RELEASE)))
+	@test -n "$(RELEASE_PYTHON)" || { echo "FAIL layer-record: PYTHON_EXE is not set"; exit 1; }
+	@test ! -e $(RELEASE_DOC)/$(RELEASE).layers || \
+	    { echo "FAIL layer-record: $(RELEASE_DOC)/$(RELEASE).layers exists already"; exit 1; }
+	$(RELEASE_PYTHON) scripts/release/layer_digest.py --every-layer --gds $(RELEASE_GDS) --top $(RELEASE_TOP) \
+	    --table $(RELEASE_TABLE) --jobs $(RELEASE_JOBS) --label 'run $(RELEASE_RUN)$(comma) $(RELEASE_GDS_NAME)' \
+	    --out $(RELEASE_DOC)/$(RELEASE).layers
+
+layer-check:
+	$(if $(RELEASE),,$(error RELEASE is not set, for example make layer-check RELEASE=1.2))
+	@test -n "$(RELEASE_PYTHON)" || { echo "FAIL layer-check: PYTHON_EXE is not set"; exit 1; }
+	@test -f $(RELEASE_DOC)/$(RELEASE).layers || \
+	    { echo "FAIL layer-check: release $(RELEASE) has no record of every layer $(RELEASE_DOC)/$(RELEASE).layers"; exit 1; }
+	$(RELEASE_PYTHON) scripts/release/layer_digest.py --every-layer --gds $(RELEASE_GDS) --top $(RELEASE_TOP) \
+	    --table $(RELEASE_TABLE) --jobs $(RELEASE_JOBS) --label '$(RELEASE_LABEL)' --out $(RELEASE_BUILD)/layers.txt
+	python3 scripts/release/base_check.py --release $(RELEASE) --committed $(RELEASE_DOC)/$(RELEASE).layers \
+	    --digests $(RELEASE_BUILD)/layers.txt --scope "layers, metal and fill included,"
+
+# ------------------------------------------------------------------------------
 # Seen to fail, and seen to pass
 # ------------------------------------------------------------------------------
 # RELEASE_GDS must be the GDS of the release named. The fault flattens one
@@ -99,6 +125,24 @@ base-check-reshape:
 	    > $(RELEASE_FAULT)/reshaped.txt 2>&1 && tail -n 2 $(RELEASE_FAULT)/reshaped.txt || \
 	    { grep -E "^(FAIL|BASE CHECK|[0-9]+ passed)" $(RELEASE_FAULT)/reshaped.txt; \
 	      echo "FAIL base-check-reshape: base-check failed on the same shapes in another hierarchy"; exit 1; }
+
+# The start of an ECO on release 1.2 with one Metal3 shape moved must fail
+# the check of every layer on Metal3.drawing alone.
+layer-check-fault: RELEASE ?= 1.2
+layer-check-fault:
+	@mkdir -p $(RELEASE_FAULT)
+	$(RELEASE_PYTHON) tests/cases/base_check/move_shape.py --gds $(RELEASE_GDS) --top $(RELEASE_TOP) \
+	    --layer 30/0 --dx $(RELEASE_FAULT_SHIFT) --out $(RELEASE_FAULT)/metal_moved.gds
+	@$(MAKE) --no-print-directory -f $(RELEASE_MK) layer-check RELEASE=$(RELEASE) \
+	    RELEASE_GDS=$(RELEASE_FAULT)/metal_moved.gds RELEASE_BUILD=$(RELEASE_FAULT) > $(RELEASE_FAULT)/layer_check.txt 2>&1; \
+	status=$$?; grep -E "^(FAIL|BASE CHECK|[0-9]+ passed)" $(RELEASE_FAULT)/layer_check.txt; \
+	failed=$$(grep -c "^FAIL" $(RELEASE_FAULT)/layer_check.txt); \
+	if [ $$status -ne 0 ] && [ $$failed -eq 1 ] && grep -q "^FAIL Metal3.drawing 30/0:" $(RELEASE_FAULT)/layer_check.txt; then \
+	    echo "PASS layer-check-fault: layer-check fails on Metal3.drawing alone"; \
+	else \
+	    echo "FAIL layer-check-fault: layer-check did not fail on Metal3.drawing alone, see $(RELEASE_FAULT)/layer_check.txt"; \
+	    exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Every layer of an ECO release against its base
