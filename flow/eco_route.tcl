@@ -283,9 +283,10 @@ if {$step eq "held"} {
         list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     }
 
-    proc spare_diode {net} {
+    # A diode named for one net in this session is not free for the next.
+    proc spare_diode {net taken} {
         global block
-        set diodes [free_spare_diodes]
+        set diodes [lmap diode [free_spare_diodes] { expr {$diode in $taken ? [continue] : $diode} }]
         foreach iterm [$net getITerms] {
             if {[regexp {^(spare_.+)_[^_]+$} [[$iterm getInst] getName] -> group]
                 && [set own [$block findInst ${group}_diode]] in $diodes} {
@@ -313,8 +314,13 @@ if {$step eq "held"} {
     set violating [violating_nets]
     if {[llength $violating] && [llength $used_diodes] < 8} {
         set handle [open $diodes_file a]
+        set taken {}
         foreach net $violating {
-            set diode [spare_diode $net]
+            # The next session routes the net again, so its ratios are kept
+            # in this session's log.
+            check_antennas -verbose -net [$net getName]
+            set diode [spare_diode $net $taken]
+            lappend taken $diode
             puts $handle "[$diode getName] [$net getName]"
             puts "ECO route again: [$diode getName] for the antenna of [$net getName]"
         }
