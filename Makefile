@@ -4,7 +4,7 @@
 # ============================================================================
 
 SIGNOFF_CONFIG     := signoff/mannar_dif.toml
-SIGNOFF_ECO_CONFIG := signoff/mannar_dif_eco.toml
+SIGNOFF_ECO_CONFIG := signoff/mannar_dif_eco13.toml
 
 include model/model.mk
 include flow/flow.mk
@@ -45,10 +45,14 @@ early: $(FLOW_BUILD)/3_3_spares.odb
 ci: test flow-ci floorplan-check-fault early
 
 # ----------------------------------------------------------------------------
-# Sign-off: release 1.1 rebuilt, the switch-done ECO on it, the command on
-# both, and the project's own checks on the ECO's layout
+# Sign-off: release 1.1 rebuilt, release 1.2's ECO on it, release 1.3's ECO
+# on that, the command on release 1.3, and the project's own checks on its
+# layout
 # ----------------------------------------------------------------------------
 
+# The rebuilt releases 1.1 and 1.2 are held to their releases' records of
+# base layers and of every layer by the ECO stages, and were signed off in
+# their own release runs, so the command runs on release 1.3 alone.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, where a
 # release moves them beyond the record check's 2%.
 SIGNOFF_FLAGS ?=
@@ -59,9 +63,9 @@ FINAL_V    = $(ECO_BUILD)/eco.v
 FINAL_GDS  = $(ECO_BUILD)/eco.gds
 
 signoff: $(FLOW_RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-source eco-synth
-	$(MAKE) eco-layout
+	$(MAKE) eco-layout ECO=1.2
+	$(MAKE) eco-source eco-synth ECO=1.3
+	$(MAKE) eco-layout ECO=1.3
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS)
 	FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) openroad -no_init -exit -threads 4 scripts/clock/insertion.tcl \
 	    > $(ECO_BUILD)/insertion.log 2>&1; status=$$?; cat $(ECO_BUILD)/insertion.log; exit $$status
@@ -70,7 +74,9 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF) openroad -no_init -exit -threads 2 scripts/clock/distortion.tcl \
 	    > $(ECO_BUILD)/distortion.log 2>&1; status=$$?; grep -h "worst" $(ECO_BUILD)/distortion.log; exit $$status
 	$(MAKE) scan-sim xcheck CHECKS_NETLIST=$(FINAL_V) CHECKS_DESIGN=$(ECO_DESIGN)
-	$(MAKE) east-hold EAST_HOLD_SIGNOFF=build/signoff/mannar_dif_eco
+	$(MAKE) east-hold EAST_HOLD_SIGNOFF=build/signoff/mannar_dif_eco13
+	$(MAKE) mask-diff MASK_BASE=doc/releases/1.2.layers MASK_ECO=$(FINAL_GDS) RELEASE_BUILD=$(ECO_BUILD)/masks_1.2
+	$(MAKE) mask-diff MASK_BASE=$(FLOW_RESULTS)/6_final.gds MASK_ECO=$(FINAL_GDS) RELEASE_BUILD=$(ECO_BUILD)/masks_1.1
 	$(MAKE) stage-figures
 
 clean:

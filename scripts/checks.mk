@@ -146,9 +146,9 @@ lef-check-cases:
 # ------------------------------------------------------------------------------
 # The bench and gatesim logs may come from different sign-off folders. The run
 # label has no default, so that a document never names the wrong run.
-SWITCH_SIGNOFF ?= build/signoff/mannar_dif_eco
+SWITCH_SIGNOFF ?= build/signoff/mannar_dif_eco13
 SWITCH_GATESIM ?= $(SWITCH_SIGNOFF)
-SWITCH_PULSE   ?= build/eco/layout/pulse.log
+SWITCH_PULSE   ?= $(ECO_BUILD)/pulse.log
 SWITCH_DOC     ?= doc/switch_test.rst
 SWITCH_CASES   := tests/cases/switch_report
 

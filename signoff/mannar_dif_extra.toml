@@ -5,14 +5,14 @@
 
 # Run once on each release's layout, with --only drc and its own --out.
 include = ["signoff/mannar_dif.limits.toml", "signoff/mannar_dif.feeds.toml", "signoff/mannar_dif.common.toml"]
-design  = "build/eco/design.json"
+design  = "build/eco13/design.json"
 
-# Release 1.2's layout by default: the switch-done ECO's database and filled
+# Release 1.3's layout by default: the host-port ECO's database and filled
 # GDS. A release built by the flow alone is named with -D.
 [vars]
-synth = "build/eco/synth/results/1_synth.v"
-odb   = "build/eco/layout/eco.odb"
-gds   = "build/eco/layout/eco.gds"
+synth = "build/eco13/synth/results/1_synth.v"
+odb   = "build/eco13/layout/eco.odb"
+gds   = "build/eco13/layout/eco.gds"
 
 [files]
 synth = "$synth"
