@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import sys
 
@@ -559,6 +560,68 @@ def case_buckets():
             "expect_overruns": [3 * 249, 0, 0]}
 
 
+def iq_for_level(level):
+    """(I, Q) whose power converts to exactly the given dB level, with I as large as it goes."""
+    # Least power of the level, by bisection, since log_convert never falls
+    low, high = 1, 1 << 31
+    while low < high:
+        middle = (low + high) // 2
+        if model.log_convert(middle, 48) < level:
+            low = middle + 1
+        else:
+            high = middle
+    for i in range(min(32767, math.isqrt(low)), 0, -1):
+        base = math.isqrt(low - i * i)
+        for q in (base, base + 1):
+            if q <= 32767 and model.log_convert(i * i + q * q, 48) == level:
+                return i, q
+    raise ValueError("no sample gives level %d" % level)
+
+
+def case_handover():
+    random = Random64(11)
+
+    # A single tap of 128 passes every sample through the filter unchanged, so that each
+    # level reaches the video filter as chosen
+    coef = coefficient_memory(random, {0: [128] + [0] * 7})
+
+    def level(point):
+        return iq_for_level(random.between(15000, 21000))
+
+    def settings():
+        return Settings(rbw=0x004, vbw=0x4F6F, settle=settle(0x0040, 0), detect=detect(0), cpower=1)
+
+    # With ALPHA 0x4F6F the three opening levels leave the third update's fraction at 0xFE11,
+    # 495 short of a carry into bit 16. Both carry-save words of the product hold 0 at bit 9
+    # and v ends in 0xFF, so a wrong bit 9 of the sum word moves V by one.
+    opening = [iq_for_level(value) for value in (20000, 16579, 16581)]
+    first = Sweep(settings())
+    first.points(48, 1, 3, lambda point: opening[point] if point < 3 else level(point))
+
+    # The first bin of sweep 1 comes seven cycles after the last bin of sweep 0. It completes
+    # ACLR entry 0 for bank 1, and that request meets the converter in the cycle in which the
+    # verdict pass of bank 0 begins.
+    second = Sweep(settings())
+    second.points(88, 1, 3, level, first_gap=6)
+
+    # Sweep 2 takes bank 0 again, and its first beat comes in the first cycle after the pass
+    # of sweep 0 frees the bank. The model has no cycle timing, so the length of sweep 1 and
+    # this gap are set from the RTL, where a beat one cycle sooner is late.
+    third = Sweep(settings())
+    third.points(16, 1, 3, level, first_gap=6)
+
+    # Entries from bin 512 on are never reached and fail as not measured. They fill both
+    # lists, so that the pass takes its full length, while the wide entries 1 and 32 keep
+    # sweep 1 from fetching entries during it.
+    aclr = [segment(0, 0, db(-1000), db(9000)), segment(1, 511, db(-1000), db(1000), ref=0)]
+    aclr += [segment(512 + 16 * i, 527 + 16 * i, db(-1000), db(9000)) for i in range(30)]
+    mask = [segment(0, 511, db(-2000), db(9000))]
+    mask += [segment(512 + 16 * j, 527 + 16 * j, db(-2000), db(9000)) for j in range(31)]
+    return {"coef": coef, "segments": segment_table(aclr, mask),
+            "sweeps": [first.spec(), second.spec(), third.spec()],
+            "back_to_back": True, "trace_every": False}
+
+
 CASES = {
     "workload": case_workload,
     "rbw256": case_rbw256,
@@ -570,6 +633,7 @@ CASES = {
     "general": case_general,
     "switch": case_switch,
     "buckets": case_buckets,
+    "handover": case_handover,
 }
 
 
