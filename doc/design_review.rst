@@ -12,8 +12,9 @@ Mannar-DIF design review
 
 The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan, and
 who worked concrete cases through it. The first review found R1 to R12, the second S1 to S6. The ECO provision of
-release 1.1 was reviewed once more and found E1 to E5. Every row below was fixed in the specification. The last column names the testbench run (``test=...``), the script or the sign-off check that
-covers the row.
+release 1.1 was reviewed once more and found E1 to E5, the switch-done ECO of release 1.2 F1 to F3, and the host-port
+ECO of release 1.3 G1 to G5. Every row below was fixed in the specification. The last column names the testbench run
+(``test=...``), the script or the sign-off check that covers the row.
 
 2. First review
 ===============
@@ -148,3 +149,45 @@ F3    serious   The digest check ran on the rebuilt start only. ``[frozen]``    
                 layer, so a changed Activ fill would pass every check and need
                 a new mask.
 ====  ========  ==============================================================  ==============================================================  ==============================================
+
+6. Review of the host-port ECO
+==============================
+
+The host-port change of release 1.3, a second metal-only ECO on release 1.2's layout, was reviewed once before the ECO
+was made. The review found these faults, which were fixed in the specification, the interface description and the
+integration notes, and minor ones that were taken into them: the new cases add to a bench time that was already over its
+budget in release 1.2, and go into the existing runs; the new term reads the settled flag from synchronizer outputs that
+are not scan flops, and its cost to scan test is given as a count of pins (integration notes, section 6); an interrupt
+handler reads ``CLK_STATUS`` before ``IRQ_STATUS``; the synchronized core reset keeps every load it has, because the gated
+terms are taken at the registers' D pins; and a SWITCH_DONE left from an
+earlier switch would end a wait after a refused write, which the procedure of G2 avoids.
+
+====  ========  ==============================================================  ==============================================================  ================================================
+ID    Severity  Failing case                                                    Fix                                                             Covered by
+====  ========  ==============================================================  ==============================================================  ================================================
+G1    serious   The first draft took a ``CLK_SEL`` write at once while the      Out of core reset, a ``CLK_SEL`` write while the switch is      patched testbench, a case with ``clk_b`` stopped
+                switch was unsettled. With the core on A, a write names a       unsettled ends with SLVERR and changes nothing. A reversal      and restarted at set offsets around the write,
+                stopped B, and B restarts just before the host writes A. B's    stays a core-reset action, and the host procedure recovers      with the core-clock phase monitor on
+                first enable stage already holds 1, A's request sees B's        through ``rst_core_n``.
+                enable still low, and both gates open for one B period, so
+                ``clk_core`` and ``clk_fwd`` get a low phase of about 0.2 ns
+                with the core out of reset.
+G2    serious   The draft's procedure waited for SWITCH_DONE after every        The host waits for ``CLK_STATUS`` bit 1 low with bit 0 naming   patched testbench, a write naming the running
+                ``CLK_SEL`` write. A write naming the running source sets       the source written, and uses SWITCH_DONE only after a write     source, then the procedure, with no switch
+                nothing, so the host timed out, wrote the other source, and     naming the other source. A time-out leads to the recovery in
+                the next sweep ran on the wrong sample clock.                   core reset.
+G3    serious   The draft claimed recovery at reset release with the selected   The limits of the clock switch are stated in the integration    patched testbench, ``clk_b`` selected in core
+                source stopped, and by ``rst_core_n`` after a source stops.     notes (section 4.2).                                            reset and stopped at the release, and a source
+                Both pins low hold A's enable on, so a stopped ``clk_a`` looks                                                                  stopped while it runs alone, with a check that
+                like A running alone, and a source that stops with its enable                                                                   the other source does not start
+                on keeps the other source's request low (its gate stays open
+                if it stopped high).
+G4    serious   The draft's tests reached the settle window with both sources   ``clk_b`` is stopped and restarted at set offsets.              the case of G1
+                running. A switch settles within about 65 ns, and the next
+                access is decided six ``clk_ctrl`` edges (about 98 ns) after a
+                write, so those cases cannot occur.
+G5    serious   "Equal to release 1.2 on every layer" had no reference.         The digests of every layer of release 1.2 are taken from its    ``doc/releases/1.2.layers``,
+                Release 1.2 recorded its base layers only, so a rebuilt start   handed-off GDS, identified by its recorded file digest, before  ``make layer-check`` on the start and
+                was compared with itself, and a metal layer that differed from  the ECO starts.                                                 ``make mask-diff`` against the record, in
+                the masks made would have been listed as unchanged.                                                                             release 1.3's release run
+====  ========  ==============================================================  ==============================================================  ================================================

@@ -20,9 +20,9 @@ mode and 100 MHz in the general mode, and its scan chains shift at 25 MHz.
 ------------------
 
 ``make handoff`` writes the files below into ``build/handoff`` from the final database of the sign-off run, and checks
-the LEF, the constraints and the Liberty views against that database (sections 2.3, 7.3 and 8.5). From release 1.2 on
-that database is the switch-done ECO's, made on release 1.1's layout (specification section 14.3). The release run and its figures are
-named in section 9.
+the LEF, the constraints and the Liberty views against that database (sections 2.3, 7.3 and 8.5). From release 1.3 on
+that database is the host-port ECO's, made on release 1.2's layout, which is in turn the switch-done ECO of release
+1.1 (specification sections 14.3 and 14.4). The release run and its figures are named in section 9.
 
 ==============================  ================================================================================
 File                            Content
@@ -38,8 +38,8 @@ File                            Content
 ``mannar_dif_shift.sdc``
 ``mannar_dif_MODE_CORNER.lib``  six Liberty timing views, cellular and general at slow, typ and fast (section 8)
 ``mannar_dif.scan_chains.txt``  the flops of each scan chain in shift order, from ``scan_in`` to ``scan_out``
-``mannar_dif.spares.txt``       every spare cell by instance, cell, place, clock domain of a flop, and whether an
-                                ECO used it
+``mannar_dif.spares.txt``       every spare cell by instance, cell, place, clock domain of a flop, and the release
+                                whose ECO used it
 ==============================  ================================================================================
 
 The views need the kit's standard-cell and SRAM libraries beside them: ``sg13g2_stdcell`` and the SRAM macros
@@ -71,8 +71,10 @@ The block holds 83 groups of spare cells (1,487 cells, 2.0% of the logic area), 
 to their own tie cells and their outputs open. Spare flops are clocked by the core clock, or by the control clock in
 three groups among the host registers, and are not in the scan chains. ``mannar_dif.spares.txt`` lists them. A change
 of function after tape-out can be made on Metal1 to Metal5 with them, as specification section 14.2 describes.
-Release 1.2 used 26 of them for the switch-done interrupt (specification section 14.3), which the spare map marks as
-used.
+Release 1.2 used 26 of them for the switch-done interrupt, and release 1.3 used twelve gates and one spare diode more
+for the host-port change (specification sections 14.3 and 14.4). The spare map marks each used spare with the release whose ECO used it (1.2 or
+1.3). The three control-clock groups among the host registers have no free NAND, NOR, multiplexer or AND-OR gate left,
+so a later change of the host registers takes its gates from the groups around them.
 
 The SRAMs lie along the edges, each with its signal pins facing the logic. Their place in the final layout is given in
 this table (lower-left and upper-right corners).
@@ -177,27 +179,46 @@ corner, against the 4.069 ns half period of ``clk_a``. Section 9 gives the figur
 the source now running, bit 1 a switch in progress) reports it. The switch is glitch-free: the running source stops at
 its own falling edge, and the new one starts after two of its own falling edges once the old one is seen stopped. From
 release 1.2 on, ``CLK_STATUS`` bit 2 (SWITCH_DONE, write one to clear) reports the end of the last switch, and
-``CLK_SEL`` bit 1 (SWITCH_IE) lets it raise ``irq`` (interface description, section 4.1). The host switches as follows.
+``CLK_SEL`` bit 1 (SWITCH_IE) lets it raise ``irq`` (interface description, section 4.1). From release 1.3 on, every
+core access made while a switch has not settled ends at once with SLVERR, so a switch never holds the host port
+(interface description, section 4.2). The host switches as follows.
 
 1. Wait until no sweep is active or armed. A write to ``CLK_SEL`` while a sweep is active or armed is answered with
    SLVERR and changes nothing, SWITCH_IE included.
 2. Write ``CLK_SEL`` with the new source and SWITCH_IE at 1. The write clears SWITCH_DONE, so a bit left set by an
-   earlier switch never raises ``irq`` for this one.
-3. Wait for ``irq``, then read ``CLK_STATUS``: bit 2 set with bit 1 low and bit 0 equal to the new selection. Write
-   0x4 to ``CLK_STATUS`` to clear bit 2, which also drops the switch term of ``irq``. A switch took 33 to 36 core
-   cycles in the switch test.
+   earlier switch never raises ``irq`` for this one. After a write answered with SLVERR, which changed nothing, go back
+   to step 1 and do not wait, because a SWITCH_DONE left from an earlier switch would end the wait at once.
+3. Wait until ``CLK_STATUS`` reads bit 1 low with bit 0 equal to the new selection. After a write that named the other
+   source, ``irq`` may be used instead, and ``CLK_STATUS`` then reads bit 2 set. Write 0x4 to ``CLK_STATUS`` to clear
+   bit 2, which also drops the switch term of ``irq``. A switch took 33 to 36 core cycles in the switch test.
 4. Move the downconverter's stream to the new clock, then arm the next sweep.
 
-The host port is free while it waits in step 3. Software that polls may still poll ``CLK_STATUS`` until bit 1 is low,
-with SWITCH_IE at 0, as with release 1.1. SWITCH_DONE is set one ``clk_ctrl`` edge after bit 1 falls, so a poll that
-ends on bit 1 may read bit 2 still at 0. ``irq`` also carries the core interrupts, so the handler reads both
-``IRQ_STATUS`` and ``CLK_STATUS``. A write that names the source already running starts no switch and leaves
-SWITCH_DONE as it was.
+A write that names the source already running starts no switch and leaves SWITCH_DONE as it was, so step 3 is met at
+once, and a wait for ``irq`` after it would time out. SWITCH_DONE is set one ``clk_ctrl`` edge after bit 1 falls, so a
+poll that ends on bit 1 may read bit 2 still at 0. Until step 3 is met, every core access ends with SLVERR. ``irq``
+also carries the core interrupts, so the handler reads ``CLK_STATUS`` before ``IRQ_STATUS``, because a read of
+``IRQ_STATUS`` during an unsettled switch ends with SLVERR.
 
-Both sources must run during a switch. A write that selects a stopped source while the core runs stops the core clock
-until that source starts, and the slave waits for the core with no time-out, so the host port takes no other access
-meanwhile. While the core is held in reset a ``CLK_SEL`` write is taken at once, so a switch to a stopped source can
-be undone there by a second write.
+If the new source has not started within the host's own time-out, the host asserts ``rst_core_n``, writes ``CLK_SEL``
+naming the running source, which is taken at once in core reset, and releases the reset (section 5.2). The failed
+source should be kept from restarting until SWITCH_DONE is seen. A restart while the reversal is in flight is the one
+case in which the switch can still open both clock gates and put a short phase on ``clk_core`` and ``clk_fwd``, and
+with this procedure that happens only with the core in reset. For the same reason a ``CLK_SEL`` write out of core
+reset is refused while a switch has not settled.
+
+Release 1.3 does not change the limits of the clock switch below, which come from its base layers.
+
+* ``clk_a`` must run when both reset pins are released. With both pins low, the enable of source A is held on, so a
+  stopped ``clk_a`` looks like A running alone. The first core access then waits for the core with no time-out, and no
+  ``CLK_SEL`` write can start ``clk_b``.
+* A source that stops while its enable is on cannot be left. That source clocks its own enable, so the running flags
+  stay as they were, the switch still reads as settled, and a core access waits for the core. Asserting ``rst_core_n``
+  ends the access with SLVERR, because the bridge ends a pending request in core reset. A ``CLK_SEL`` write naming the
+  other source is then taken in core reset, but it does not start that source while the stopped one is enabled. The
+  core clock returns only when the stopped source runs again or, for ``clk_b`` stopped low, when both reset pins are
+  asserted. A source that stopped high keeps its clock gate open, so ``clk_core`` stays high until that source runs.
+
+A clock-loss detector, and a switch that can leave a dead source, need a revision of the base layers.
 
 ``clk_fwd`` follows the core clock through the switch, so the east neighbor sees the source change without a short
 phase. The switch test repeats this twenty times between short sweeps, and its results are in the clock-switch test
@@ -230,9 +251,9 @@ own clock, so a reset pin can be driven from any domain.
 ------------
 
 Hold both pins low while the clocks start, so that ``CLK_SEL`` and the clock switch return to ``clk_a``. Release
-``rst_ctrl_n`` and ``rst_core_n``. After the core reset the trace store clears all its points, which takes 512 core
-cycles, and no sweep starts meanwhile. Then load the coefficient SRAM and the segment table, write the sweep settings,
-enable the interrupts, and arm a sweep with ``CTRL.SINGLE`` or ``CTRL.ENABLE``.
+``rst_ctrl_n`` and ``rst_core_n`` with ``clk_a`` running (section 4.2). After the core reset the trace store clears all
+its points, which takes 512 core cycles, and no sweep starts meanwhile. Then load the coefficient SRAM and the segment
+table, write the sweep settings, enable the interrupts, and arm a sweep with ``CTRL.SINGLE`` or ``CTRL.ENABLE``.
 
 5.2 Core reset alone
 --------------------
@@ -243,7 +264,8 @@ While ``rst_core_n`` is low, west samples are ignored, ``vid_valid`` is low and 
 video, trace writes or verdicts. The settings return to their reset values and must be written again, while the
 coefficient and segment SRAMs keep their contents. After the release the trace store clears its points (512 core
 cycles) before a sweep can start. An access in flight in the host bridge when the reset falls is answered with SLVERR,
-and a write in flight may or may not have taken effect.
+and a write in flight may or may not have taken effect. A ``CLK_SEL`` write is taken at once in core reset, which the
+recovery from a source that does not start uses (section 4.2).
 
 5.3 Control reset alone
 -----------------------
@@ -278,6 +300,12 @@ stuck-at faults of the 25 flops and gates of the change, about 170 before collap
 path and stays tested), and the faults of ``s_axil_rdata[1]``, ``s_axil_rdata[2]`` and ``irq`` next-state logic whose
 effect reaches a scan flop only through them. The figure is a count of the cells' pins, not the result of a pattern
 generator, which the project does not run. The new registers are covered by the functional testbench on the ECO netlist.
+
+Release 1.3 adds no register. Its twelve gates (specification section 14.4) read the settled flag of the clock switch,
+which is formed from synchronizer outputs that are not scan flops, so pattern generation must take the flag as unknown
+and the faults that need it at 0 are lost. Counted by pins, the twelve gates have 34, that is at most 68 stuck-at
+faults. Faults of the slave's decode terms that reach the five registers behind the gates only while a core request is
+issued can be masked as well. No pattern generator was run for this figure either.
 
 Shift is timed at 25 MHz in the shift mode, with ``test_mode`` and ``scan_en`` high and both reset pins held high, and
 every chain was simulated shifting through the final netlist. Capture, with ``test_mode`` high and ``scan_en`` low, is

@@ -98,7 +98,8 @@ rise together in the cycle the write is taken. When a write and a read are prese
 first. A write whose ``s_axil_wstrb`` is not all ones is answered with SLVERR and changes nothing. An address that no
 register or window decodes is answered with SLVERR, and a read of it returns 0. A write to a read-only register is
 answered with OKAY and changes nothing. Every register is 32 bits wide at a
-word address, and address bits [1:0] are ignored.
+word address, and address bits [1:0] are ignored. From release 1.3 on, an access to a core register while a clock
+switch has not settled is answered with SLVERR at once and has no effect (section 4.2).
 
 3. Address map
 ==============
@@ -119,7 +120,8 @@ Trace                0x8000 to 0x9FFF       read only    served in a free cycle 
 
 The registers of the control and status window are listed here. The reset value applies after a core reset, except for
 ``CLK_SEL`` and ``CLK_STATUS`` bit 2, which reset only when both reset pins are low, and ``CLK_STATUS`` bits 1 and 0,
-which are read in the control domain. The fields marked 1.2 exist from release 1.2 on.
+which are read in the control domain. The fields marked 1.2 exist from release 1.2 on, and the rules marked 1.3
+apply from release 1.3 on.
 
 ==========  ====================  ======  ===========  ===================================================================================================
 Offset      Name                  Access  Reset        Fields
@@ -156,29 +158,73 @@ synchronizer and a register of the control domain, so ``irq`` follows a change o
 
 From release 1.2 on, the end of a clock switch is reported in ``CLK_STATUS`` bit 2 (SWITCH_DONE) and can raise ``irq``
 when ``CLK_SEL`` bit 1 (SWITCH_IE) is set. Both bits are in the control domain. SWITCH_IE is written together with the
-source by the same ``CLK_SEL`` write, under the same acceptance: refused with SLVERR while a sweep is active or armed,
-and taken directly while the core is in reset. A taken write that names the other source starts a switch. SWITCH_DONE is
-set one ``clk_ctrl`` edge after the synchronized running flags first show the selected source alone, that is after
-``CLK_STATUS`` bit 1 reads 0, so a read that sees bit 1 at 0 can still see bit 2 at 0. The next read sees it set. The
-rules below keep the bit to the last switch.
+source by the same ``CLK_SEL`` write and under the same acceptance (section 4.2). A taken write that names the other
+source starts a switch. SWITCH_DONE is set one ``clk_ctrl`` edge after the synchronized running flags first show the
+selected source alone, that is after ``CLK_STATUS`` bit 1 reads 0, so a read that sees bit 1 at 0 can still see bit 2
+at 0. The next read sees it set. The rules below keep the bit to the last switch.
 
-==========================================  ==============================================================================
-Event                                       SWITCH_DONE
-==========================================  ==============================================================================
-Taken ``CLK_SEL`` write naming the other    Cleared in the cycle the write is taken. This clear wins over a set in the
-source                                      same cycle, so the bit never reports an earlier switch.
-Taken ``CLK_SEL`` write naming the source   No switch starts and the bit is unchanged. SWITCH_IE takes the written value.
-already selected
-Selected source runs alone after a switch   Set once.
-``CLK_STATUS`` write with bit 2 set         Cleared. The other bits are ignored, and the response is OKAY in every state,
-                                            core reset included. A set in the same cycle wins, and the bit stays set.
-Both reset pins low                         Cleared, with SWITCH_IE and ``CLK_SEL``. Reset release never sets it.
-Control or core reset alone                 Unchanged, with SWITCH_IE, so ``irq`` rises again after a control reset if
-                                            both are still set.
-==========================================  ==============================================================================
+==================================================  =============================================================================
+Event                                               SWITCH_DONE
+==================================================  =============================================================================
+Taken ``CLK_SEL`` write naming the other source     Cleared in the cycle the write is taken. This clear wins over a set in the
+                                                    same cycle, so the bit never reports an earlier switch.
+Taken ``CLK_SEL`` write naming the selected source  No switch starts and the bit is unchanged. SWITCH_IE takes the written value.
+Selected source runs alone after a switch           Set once.
+``CLK_STATUS`` write with bit 2 set                 Cleared. The other bits are ignored, and the response is OKAY in every state,
+                                                    core reset included. A set in the same cycle wins, and the bit stays set.
+Both reset pins low                                 Cleared, with SWITCH_IE and ``CLK_SEL``. Reset release never sets it.
+Control or core reset alone                         Unchanged, with SWITCH_IE, so ``irq`` rises again after a control reset if
+                                                    both are still set.
+==================================================  =============================================================================
 
-In the switch procedure the host writes ``CLK_SEL`` with the new source and SWITCH_IE at 1, waits for ``irq``, reads
-``CLK_STATUS`` to find bit 2 set and bit 1 clear, clears bit 2 with a write of 0x4, and then arms the next sweep.
+4.2 Core accesses during a switch
+---------------------------------
+
+A switch has settled when the synchronized running flags show the selected source alone. ``CLK_STATUS`` bit 1 reads 1
+while it has not settled. The slave decides each access in its DECODE step, and a core access is an access that is
+not local (last row of the table below), has full strobes and is decoded with the core out of reset. From release 1.3
+on, a core access decoded while the switch has not settled is answered at once with SLVERR. No request goes to the
+bridge, and the core sees nothing of it. The answer to each kind of access is given in this table, where the entries
+marked 1.2 are unchanged from release 1.2.
+
+===========================================================  ===================  ===================================  ======================================
+Access                                                       Core in reset        Out of reset, switch settled         Out of reset, switch not settled (1.3)
+===========================================================  ===================  ===================================  ======================================
+``CLK_SEL`` write, SWITCH_IE with it                         taken at once (1.2)  checked by the core, SLVERR while a  SLVERR at once, nothing changes
+                                                                                  sweep is active or armed (1.2)
+Any other core-register access                               SLVERR (1.2)         through the bridge (1.2)             SLVERR at once, no effect
+``CLK_SEL`` and ``CLK_STATUS`` reads, ``CLK_STATUS`` writes  local                local                                local
+===========================================================  ===================  ===================================  ======================================
+
+The settled term goes false in the cycle in which a write naming the other source is taken, because it compares the
+flags with the new select. No core request can be issued after that write until the new source runs alone, and a
+``CLK_SEL`` write out of core reset is never taken while the switch has not settled. The rule protects the clock
+switch, whose two-stage enables are glitch-free only while the select does not reverse with the new source's enable in
+flight. If a stopped source restarted in that window, both clock gates could open and put a phase of well under 4.0 ns
+on ``clk_core`` and ``clk_fwd``, so a reversal remains a core-reset action (section 4.3).
+
+At nominal rates a switch settles within about 65 ns, before the slave can decide its next access, which it decides six
+``clk_ctrl`` edges after a write is taken at the earliest. The SLVERR answers of this section are therefore seen only
+when the new source is stopped or stopping. SWITCH_DONE and ``irq`` behave as in release 1.2.
+
+4.3 Switch procedure
+--------------------
+
+To switch the core clock, the host writes ``CLK_SEL`` with the new source and SWITCH_IE at 1, waits for ``irq``, reads
+``CLK_STATUS`` to find bit 2 set, bit 1 clear and bit 0 naming the new source, clears bit 2 with a write of 0x4, and
+then arms the next sweep.
+
+In general, after a ``CLK_SEL`` write answered with OKAY, the host waits until ``CLK_STATUS`` reads bit 1 low with bit 0
+naming the source that it wrote. After a write that names the running source this holds at once. Such a write starts
+no switch and does not set SWITCH_DONE, so a wait for SWITCH_DONE after it would time out. SWITCH_DONE and ``irq`` may
+be used only after a write that named the other source. A write answered with SLVERR changed nothing and is not
+followed by a wait, because SWITCH_DONE may still be set from an earlier switch. From release 1.3 on, every core access
+ends with SLVERR until the wait ends, so an interrupt handler reads ``CLK_STATUS`` before ``IRQ_STATUS``.
+
+If the new source has not started within the host's own time-out, the host asserts ``rst_core_n``, writes ``CLK_SEL``
+naming the running source, which is taken at once in core reset, and releases the reset. The failed source should be
+kept from restarting until SWITCH_DONE is seen, because a restart while the reversal is in flight is the one case in
+which the core clock can still glitch, and it then glitches with the core in reset.
 
 5. Memory windows
 =================
@@ -222,25 +268,27 @@ Host read of another point of the same bank pair    Served in any cycle in which
                                                     update. Updates always take precedence, and a read waits at most until
                                                     the pair is free.
 Host trace read during the clearing pass            Waits until the pass ends and returns zero.
-Host write or read of coefficients or segments      SLVERR and nothing changes, when a sweep is active or starts in the
-while a sweep is active                             cycle in which the core takes the request.
+Coefficient or segment access during a sweep        SLVERR and nothing changes, when a sweep is active or starts in the
+                                                    cycle in which the core takes the request.
 ``CLK_SEL`` write while a sweep is active or armed  Refused with SLVERR, nothing changes (SWITCH_IE and SWITCH_DONE
                                                     included). The check is made by the core, which is the only place
                                                     that arms sweeps, so no sweep can start between the check and the
                                                     switch. While the core is in reset the write is accepted directly.
-Second ``CLK_SEL`` write during a switch (1.2)      Possible when a source is slow or stopped. SWITCH_DONE is set once,
-                                                    when the last selected source runs alone, and never while a stopped
-                                                    source holds the switch.
-``W1C`` of SWITCH_DONE in the cycle a switch sets   The set wins, and the bit stays set.
-it (1.2)
-Taken ``CLK_SEL`` write naming the other source in  The write's clear wins, and the bit stays clear until the new switch
-the cycle a switch sets SWITCH_DONE (1.2)           settles.
+Second ``CLK_SEL`` write during a switch (1.3)      Taken only with the core in reset. SWITCH_DONE is then set once, when
+                                                    the last selected source runs alone, and never while a stopped
+                                                    source holds the switch. Out of core reset the write is answered at
+                                                    once with SLVERR and changes nothing.
+Core access during a switch (1.3)                   SLVERR at once and no effect, until the selected source runs alone
+                                                    (section 4.2).
+``W1C`` of SWITCH_DONE as a switch sets it (1.2)    The set wins, and the bit stays set.
+Switch started as SWITCH_DONE is set (1.2)          A taken ``CLK_SEL`` write that names the other source clears the bit
+                                                    in the cycle a switch sets it. The clear wins, and the bit stays clear
+                                                    until the new switch settles.
 Setting written during a sweep                      Takes effect at the next sweep start (shadow register).
 Overrun beat                                        Data dropped and counted. Markers merged into the previous accepted
                                                     sample's output (specification, section 5.1).
 Overrun beat carrying ``bucket_last``               Adds one to the bucket-end count of the output in progress, so the
                                                     point index advances past a skipped point (specification, section 6.3).
 Overrun beat carrying ``sweep_last``                Ends the sweep with the output in progress.
-``W1C`` of an ``IRQ_STATUS`` bit in the cycle its   The event wins, and the bit stays set.
-event sets it
+``W1C`` of an ``IRQ_STATUS`` bit as it is set       The event wins, and the bit stays set.
 ==================================================  =======================================================================

@@ -137,7 +137,16 @@ the control domain runs on ``scan_clk`` in test mode.
 
 Both sources must run during a switch. ``CLK_SEL`` is a register of the control domain, so that a core reset does not
 move the clock and the host can always switch. A write to ``CLK_SEL`` is refused with SLVERR while a sweep is active or
-armed (section 6.1), as checked by the core (section 8 of the interface description).
+armed (section 6.1), as checked by the core (interface description, section 6).
+
+The two-stage enables are glitch-free only while the select does not reverse with the new source's enable in flight. If
+the select returns to the old source while the new source's first enable stage already holds 1, the old source's request
+still sees the new enable low, and both gates are open for one period of the new source. With both sources running, a
+switch settles before the host can reverse it, so the case arises when a stopped source restarts at that moment. From
+release 1.3 on, a ``CLK_SEL`` write out of core reset is therefore refused while the switch has not settled, and a
+reversal is made only in core reset (interface description, section 4.2). The switch keeps the limits of its base
+layers: ``clk_a`` must run when both reset pins are released, and a source that stops while its enable is on cannot be
+left (integration notes, section 4.2).
 
 2.3 Modes
 ---------
@@ -568,11 +577,13 @@ a coefficient or segment access during ``sweep_active`` itself with SLVERR, and 
 ``trace_store`` the trace window. A coefficient or segment request is performed at the first edge after the request
 cycle, so it never meets the first SRAM access of a sweep that starts at the same edge.
 
-On the control side, ``axil_slave`` serves ``CLK_SEL`` and ``CLK_STATUS`` itself and passes every other access to
-``host_bridge`` as a one-cycle ``ctl_req``, which ends with one ``ctl_done``. The bridge holds its request to the core as
-a level with held data, and the core returns an acknowledge level with held read data, in a four-phase handshake across
-two-stage synchronizers. When the control side sees the core in reset it ends the access with SLVERR, drops its
-request, and waits for the acknowledge to fall before it passes the next one.
+On the control side, ``axil_slave`` serves ``CLK_SEL`` reads and ``CLK_STATUS`` itself and passes every other access to
+``host_bridge`` as a one-cycle ``ctl_req``, which ends with one ``ctl_done``. The bridge holds its request to the core
+as a level with held data, and the core returns an acknowledge level with held read data, in a four-phase handshake
+across two-stage synchronizers. When the control side sees the core in reset it ends the access with SLVERR, drops its
+request, and waits for the acknowledge to fall before it passes the next one. From release 1.3 on, the slave issues
+``ctl_req`` only while the clock switch has settled. Otherwise it answers the access with SLVERR from its DECODE step,
+and the core sees nothing of it (section 14.4).
 
 11. Floorplan and clock tree
 ============================
@@ -778,7 +789,9 @@ The reference model (``model/``) implements sections 5 to 7 bit for bit at the t
 test cases in ``tests/cases/`` (stimulus, settings and expected results), which the self-checking testbench
 (``tb/mannar_dif_tb.sv``) reads. The testbench drives the west stream and the AXI4-Lite port, and compares every east
 beat, every trace point after each sweep, and the result and verdict registers with the model. From release 1.2 the
-testbench is the frozen one with ``eco/switch_done/tb.patch`` applied to a copy. Its runs are listed below. Each one passes only when every comparison matches and no assertion fires.
+testbench is the frozen one with ``eco/switch_done/tb.patch`` applied to a copy, and from release 1.3
+``eco/host_port/tb.patch`` is applied after it. Its runs are listed below. Each one passes only when every comparison
+matches and no assertion fires.
 
 ====================  ==========================================================================================
 Run                   Content
@@ -807,6 +820,25 @@ Run                   Content
                       release 1.2 control resets alone and both resets with SWITCH_DONE and SWITCH_IE set
 ====================  ==========================================================================================
 
+Release 1.3's testbench patch adds the cases below to the existing runs, so the bench keeps the twelve runs that the
+sign-off allows.
+
+* With the core running, a switch to a stopped ``clk_b``. A core read, a core write and a ``CLK_SEL`` write naming
+  ``clk_a`` then each end with SLVERR within a few ``clk_ctrl`` cycles and have no effect, while ``CLK_STATUS`` reads
+  answer OKAY. The host procedure of the interface description (section 4.3) recovers, and a short sweep is checked
+  against the model.
+* The settle window, reached by stopping ``clk_b`` and restarting it at set offsets around the next access, with the
+  core-clock phase monitor on.
+* A ``CLK_SEL`` write naming the running source, followed by the host procedure, with no switch.
+* In core reset, ``clk_b`` selected and stopped, then ``rst_core_n`` released.
+* A selected source stopped while it runs alone, with a check that the other source does not start.
+* A ``CLK_SEL`` write refused during an armed and during an active sweep, with the switch settled.
+* The twenty-switch test, each switch made by the host procedure.
+
+With the same patch, ``test=backtoback`` also runs the case ``handover`` after a core reset (three back-to-back sweeps
+that check the video filter's carry at VBW 0x4F6F and the hand-over of a bank to a new sweep in the first cycle it is
+free), as recorded in Run 029.
+
 14. Sign-off
 ============
 
@@ -816,9 +848,12 @@ each at the slow, typical and fast corners of the PDK. The static drop is analyz
 11.3, which the configuration includes from ``signoff/mannar_dif.feeds.toml``. The block is judged as a block, so the
 kit's density rules, whose TopMetal2 rule only the chip can meet, run once on each release's filled GDS in
 ``signoff/mannar_dif_density.toml``, and the kit's extra DRC rules in ``signoff/mannar_dif_extra.toml``. Release 1.2's
-layout is the ECO of section 14.3, signed off with ``signoff/mannar_dif_eco.toml``. ``make signoff`` runs both the
-release 1.1 configuration on the rebuilt start and the ECO's. The project's own scripts cover what the command does not
-measure, and run on the final layout, which is the ECO's from release 1.2 on.
+layout is the ECO of section 14.3 on release 1.1, signed off with ``signoff/mannar_dif_eco.toml``, and release 1.3's
+layout is the ECO of section 14.4 on release 1.2, signed off with ``signoff/mannar_dif_eco13.toml``. From release 1.3
+on, ``make signoff`` rebuilds release 1.1, makes release 1.2's ECO on it and release 1.3's ECO on that, and runs the
+command on release 1.3 alone. The rebuilt releases 1.1 and 1.2 are held to their records by the checks of section
+14.2, and were signed off in their own release runs (020 and 024). The project's own scripts cover what the command
+does not measure, and run on the final layout, which is the last ECO's.
 
 =======================================  =================================================================
 Target                                   Script
@@ -837,6 +872,7 @@ east window of the hand-off views        ``scripts/handoff/east_window.py``
 spare map and utilization                ``scripts/handoff/spare_map.tcl``
 fill against the kit's filler rules      ``scripts/fill/fill_rules.py``
 base layers against a release            ``scripts/release/base_check.py``
+every layer against a release's record   ``scripts/release/layer_digest.py`` and ``base_check.py``
 every mask layer of an ECO against base  ``scripts/release/mask_diff.py``
 wiring of an ECO's unchanged nets        ``eco/held_wires.py``
 stage figures and machine of a build     ``scripts/runs/stage_figures.py`` (report)
@@ -870,19 +906,24 @@ less 20%, as ``repair_design`` counts it on the extracted routes.
 14.2 ECO of a release
 ---------------------
 
-A change after a release is made on the release's own layout, rebuilt from its commit, and is signed off with
-``signoff/mannar_dif_eco.toml``, which holds the same limits and modes, the patched copy's design file and testbench,
-and a ``[frozen]`` table whose start is the release database. It keeps the clock tree, the placement, the base layers,
-the pins and their order, and the outline, and holds TopMetal1 and TopMetal2 with their vias unchanged. The frozen RTL
-and testbench stay as they are: the change is a set of patches in ``eco/NAME/`` that ``make eco-source`` applies to
-copies in ``build/eco/src``, with a design file that takes the patched files from there. The patched RTL, synthesized
-alone (``make eco-synth``), is the reference of the equivalence check and the guide of the netlist change.
+A change after a release is made on the release's own layout, rebuilt by make, and is signed off with a configuration of
+its own (``signoff/mannar_dif_eco.toml`` for release 1.2, ``signoff/mannar_dif_eco13.toml`` for release 1.3). It holds
+the same limits and modes, the patched copy's design file and testbench, and a ``[frozen]`` table whose start is the
+final database of the release that it changes. It keeps the clock tree, the placement, the base layers, the pins and
+their order, and the outline, and holds TopMetal1 and TopMetal2 with their vias unchanged. The frozen RTL and testbench
+stay as they are. Each change is a set of patches in ``eco/NAME/``. ``make eco-source ECO=X`` copies every file that the
+release's patches touch into its own folder (``build/eco/src`` for 1.2, ``build/eco13/src`` for 1.3), applies the
+patches of ``eco/switch_done`` and, for release 1.3, then those of ``eco/host_port``, and writes a design file that
+takes the patched files from there. The patched RTL, synthesized alone (``make eco-synth``), is the reference of the
+equivalence check and the guide of the netlist change.
 
 =====  =====================================================================================================
 Step   Action
 =====  =====================================================================================================
-1      ``make base-check RELEASE=X`` compares the digests of the rebuilt GDS's base layers with the release's
-       (``doc/releases``) and stops the ECO on any difference, so that new metal fits the masks already made
+1      ``make base-check RELEASE=1.1`` compares the digests of the start's base layers with release 1.1's
+       (``doc/releases``) and stops the ECO on any difference, so that new metal fits the masks already made.
+       When release X is itself an ECO release, ``make layer-check RELEASE=X`` also compares every layer of the
+       start, metal and fill included, with the record of the GDS that release X handed off
 2      the ECO script changes the netlist on spare cells only, taking their inputs off the group's ties, and
        writes the list of changed nets
 3      ``flow/eco_route.tcl`` reads the patched DEF in a scratch session, makes every other net a special net
@@ -900,8 +941,9 @@ The router alone rewrites its neighbours and the clock trunks, and fixed wires o
 the separate session. A net released or reconnected inside a session is not seen by that session's global router,
 hence a new session for each repair. ``nets_rerouted`` of the ECO's sign-off must equal the nets that the route lists
 (``rerouted_nets.txt``): the script's nets, the held nets released and the tie nets of the spare diodes used.
-``make mask-diff`` compares every GDS layer of the ECO with the start's and fails unless only Metal1 to Metal5 and Via1
-to Via4, fill included, differ.
+``make mask-diff`` compares every GDS layer of the ECO with its base and fails unless only Metal1 to Metal5 and Via1 to
+Via4, fill included, differ. The base is the start for release 1.2. Release 1.3 is compared with release 1.2's record
+of every layer and with the rebuilt release 1.1.
 
 14.3 Switch-done ECO of release 1.2
 -----------------------------------
@@ -944,3 +986,101 @@ The three control-clock flops that the change does not use and every other spare
 six groups around the host registers, 29 to 321 um from the middle of the taps, because each group holds one gate of a
 kind. The change touches 60 nets: the 17 taps, the reset of ``CLK_SEL``, 29 new nets and 13 tie nets that the spares
 leave. Release 1.2's route also released three held nets from routing violations, so it lists 63 (run 024).
+
+14.4 Host-port ECO of release 1.3
+---------------------------------
+
+From release 1.1 on, a ``CLK_SEL`` write with the core out of reset is checked by the core over the bridge, and every
+core-register access waits for the bridge's answer without a time-out. A write that selected a stopped source
+therefore stopped the core clock, and the next core access, a second ``CLK_SEL`` write included, held the host port
+until that source ran. Release 1.3 removes this hold by answering every core access with SLVERR while the switch has
+not settled (interface description, section 4.2). It is a second metal-only ECO, made on release 1.2's layout with the
+spares that release 1.2 left. The base layers stay those of release 1.1, and only Metal1 to Metal5 and Via1 to Via4
+change.
+
+The RTL change is ``eco/host_port/rtl.patch`` on ``axil_slave``, applied after ``eco/switch_done/rtl.patch``. In the
+DECODE step, the branch that issued the bridge request for a core access now issues it only while ``switch_settled`` is
+true. Otherwise it sets ``response_err``, and the state goes to the write or read response as for every local access.
+``select_check`` is still loaded with ``local_select`` in that branch, so its register is unchanged. The testbench
+change is ``eco/host_port/tb.patch``, applied after ``eco/switch_done/tb.patch`` (section 13).
+
+``eco/host_port/netlist.tcl`` maps the change onto spares with the procedures of ``eco/spares.tcl`` and
+``eco/map_change.tcl``, which release 1.2's script ``eco/switch_done/netlist.tcl`` now sources as well. It checks the
+taps of release 1.2's netlist given in this table by name and driver before it uses them.
+
+================  ======================  =======================  ========================================================
+Tap               Net                     Driver                   Term
+================  ======================  =======================  ========================================================
+``request_next``  ``_077784_``            ``sg13g2_nor2_1``        a core request is issued (D of ``u_axil.ctl_req``)
+``core_next``     ``_077790_``            ``sg13g2_o21ai_1``       next state is CORE_ACCESS (D of ``u_axil.state[1]``)
+``write_next``    ``_077819_``            ``sg13g2_o21ai_1``       next state is WRITE_RESPONSE (D of ``u_axil.state[5]``)
+``read_next``     ``_077813_``            ``sg13g2_o21ai_1``       next state is READ_RESPONSE (D of ``u_axil.state[3]``)
+``error_next``    ``_007412_``            ``sg13g2_o21ai_1``       next response error (D of ``u_axil.response_err``)
+``core_hold_n``   ``_077788_``            ``sg13g2_nand2b_1``      not (CORE_ACCESS and no answer from the bridge yet)
+``core_n``        ``_007379_``            ``sg13g2_inv_1``         not CORE_ACCESS
+``settled``       ``eco_switch_settled``  ``sg13g2_nand2_1``       the selected source runs alone, formed by a spare of
+                                                                   release 1.2's ECO from the two select-and-running terms
+``write``         ``ctl_write``           ``sg13g2_sdfrbpq_1``, Q  the access is a write
+``write_n``       ``_077775_``            ``sg13g2_inv_1``         the access is a read
+================  ======================  =======================  ========================================================
+
+The change takes twelve gates and no flop. Each gate is given in this table with the spare that the script took on
+release 1.2's final database and its distance from the middle of the taps. ``unsettled`` below is the buffered
+``unsettled_drive``. No cell is added, moved or resized.
+
+=====================  ===================  ====================  =============  ============================================
+Gate                   Cell                 Spare                 Distance (um)  Function
+=====================  ===================  ====================  =============  ============================================
+``request_n``          ``sg13g2_inv_2``     ``spare_g076_inv1``   232            NOT ``request_next``
+``unsettled_access``   ``sg13g2_nor2_1``    ``spare_g075_nor``    395            ``request_next`` AND NOT ``settled``
+``unsettled_drive``    ``sg13g2_buf_2``     ``spare_g075_buf``    387            buffer of ``unsettled_access``
+``request_gated``      ``sg13g2_nor2_1``    ``spare_g069_nor``    421            ``request_next`` AND NOT ``unsettled``, to D
+                                                                                 of ``ctl_req``
+``request_settled_n``  ``sg13g2_nand2_1``   ``spare_g070_nand``   293            NOT (``request_next`` AND ``settled``)
+``core_gated``         ``sg13g2_nand2_1``   ``spare_g069_nand``   424            (``request_next`` AND ``settled``) OR NOT
+                                                                                 ``core_hold_n``, to D of ``state[1]``
+``write_gated_n``      ``sg13g2_a21oi_1``   ``spare_g070_ao``     285            NOT (``unsettled`` AND ``write`` OR
+                                                                                 ``write_next``)
+``write_gated``        ``sg13g2_inv_2``     ``spare_g070_inv1``   284            to D of ``state[5]``
+``read_gated_n``       ``sg13g2_a21oi_1``   ``spare_g075_ao``     389            NOT (``unsettled`` AND ``write_n`` OR
+                                                                                 ``read_next``)
+``read_gated``         ``sg13g2_inv_2``     ``spare_g076_inv0``   236            to D of ``state[3]``
+``error_gated_n``      ``sg13g2_a21oi_1``   ``spare_g069_ao``     415            NOT (``unsettled`` AND ``core_n`` OR
+                                                                                 ``error_next``)
+``error_gated``        ``sg13g2_inv_2``     ``spare_g070_inv0``   287            to D of ``response_err``
+=====================  ===================  ====================  =============  ============================================
+
+Each register's next state is its old one with the unsettled term added or removed, in exactly the form that synthesis
+of the patched RTL gives for every register value, the unreachable codes of the one-hot state included, because the
+equivalence check compares next states register by register and ignores reachability. A first mapping with
+multiplexers was right in every reachable state and failed that check on four registers (run 028). The D pins of the
+five registers move to the new nets, and ``core_next`` is left without a load. The synchronized core reset
+(``u_ctrl_core_reset``) keeps every load it has in the bridge and the slave, because the gated terms are taken at the
+registers' D pins. The unsettled term reaches gates up to 500 um apart, and from a ``sg13g2_nor2_1`` it broke the slew
+limit (run 028), so a spare buffer drives it. The taps' fanouts stay within the kit's limit of 8, which ``ctl_write``
+reaches.
+
+Spare gates that a clock net crosses on Metal1 or Metal2 are left out, because the held-net route never releases a
+clock net and such a spare can be left without pin access. On release 1.2's database this leaves out 111 spares, among
+them ``spare_g070_mux``, whose input a clock wire shorted in run 028.
+
+The three control-clock groups that release 1.2 used (g076, g077 and g082) have no free NAND, NOR, multiplexer or
+AND-OR gate left. On run 024's database their free gates are two inverters, two XORs and two buffers, so the gates
+come from the nearest groups, as release 1.2's did. The change lists 30 nets: the ten taps, twelve new nets and the
+eight tie nets that the spares leave. Its cost to scan test is given in the integration notes (section 6).
+
+The start is release 1.2's layout, rebuilt by make from release 1.2's chain, release 1.1's flow followed by release
+1.2's ECO. It must have release 1.1's base-layer digests and equal release 1.2 on every layer. The record of release 1.2
+(``doc/releases/1.2.layers``) holds the digests of all 42 layers of the GDS that run 024 handed off, identified by its
+file SHA-256 (``e581da1b…``), and ``make layer-check RELEASE=1.2`` compares a GDS with it. ``make layer-check-fault``
+moves one Metal3 shape in a copy of the start and passes only when that check fails on Metal3 alone. The ECO stage runs
+the base check and the layer check on the start, and the base check on the ECO's own filled GDS. ``make mask-diff`` then
+compares release 1.3 with release 1.2's record and with the rebuilt release 1.1, and the hand-off's spare map marks each
+used spare with the release whose ECO used it (1.2 or 1.3).
+
+``signoff/mannar_dif_eco13.toml`` names the design file and testbench with both patches, takes their synthesis as the
+reference of the equivalence check, and starts ``[frozen]`` from release 1.2's final database
+(``build/eco/layout/eco.odb``). It keeps the clock tree, the placement, the base layers, the pins, their order and the
+outline, with TopVia1 to TopMetal2 unchanged, and its goal ``nets_rerouted`` equals the route's list. Release 1.3's
+route lists the script's 22 nets together with any held nets that it released from routing violations and the tie nets
+of any spare diodes used, and the release run gives their number, the route's time and the worst slack after the ECO.
