@@ -165,29 +165,29 @@ earlier switch would end a wait after a refused write, which the procedure of G2
 ====  ========  ==============================================================  ==============================================================  ================================================
 ID    Severity  Failing case                                                    Fix                                                             Covered by
 ====  ========  ==============================================================  ==============================================================  ================================================
-G1    serious   The first draft took a ``CLK_SEL`` write at once while the      Out of core reset, a ``CLK_SEL`` write while the switch is      patched testbench, a case with ``clk_b`` stopped
-                switch was unsettled. With the core on A, a write names a       unsettled ends with SLVERR and changes nothing. A reversal      and restarted at set offsets around the write,
-                stopped B, and B restarts just before the host writes A. B's    stays a core-reset action, and the host procedure recovers      with the core-clock phase monitor on
-                first enable stage already holds 1, A's request sees B's        through ``rst_core_n``.
-                enable still low, and both gates open for one B period, so
+G1    serious   The first draft took a ``CLK_SEL`` write at once while the      Out of core reset, a ``CLK_SEL`` write while the switch is      ``test=switch``: settle-window trials with
+                switch was unsettled. With the core on A, a write names a       unsettled ends with SLVERR and changes nothing. A reversal      ``clk_b`` stopped and restarted at set offsets
+                stopped B, and B restarts just before the host writes A. B's    stays a core-reset action, and the host procedure recovers      around a read, a write and a ``CLK_SEL`` write
+                first enable stage already holds 1, A's request sees B's        through ``rst_core_n``.                                         naming ``clk_a``, with the core-clock phase
+                enable still low, and both gates open for one B period, so                                                                      monitor on (run 030)
                 ``clk_core`` and ``clk_fwd`` get a low phase of about 0.2 ns
                 with the core out of reset.
-G2    serious   The draft's procedure waited for SWITCH_DONE after every        The host waits for ``CLK_STATUS`` bit 1 low with bit 0 naming   patched testbench, a write naming the running
-                ``CLK_SEL`` write. A write naming the running source sets       the source written, and uses SWITCH_DONE only after a write     source, then the procedure, with no switch
-                nothing, so the host timed out, wrote the other source, and     naming the other source. A time-out leads to the recovery in
+G2    serious   The draft's procedure waited for SWITCH_DONE after every        The host waits for ``CLK_STATUS`` bit 1 low with bit 0 naming   ``test=switch``: writes naming the running
+                ``CLK_SEL`` write. A write naming the running source sets       the source written, and uses SWITCH_DONE only after a write     source, each followed by the procedure's
+                nothing, so the host timed out, wrote the other source, and     naming the other source. A time-out leads to the recovery in    ``CLK_STATUS`` check, with no switch (run 030)
                 the next sweep ran on the wrong sample clock.                   core reset.
-G3    serious   The draft claimed recovery at reset release with the selected   The limits of the clock switch are stated in the integration    patched testbench, ``clk_b`` selected in core
-                source stopped, and by ``rst_core_n`` after a source stops.     notes (section 4.2).                                            reset and stopped at the release, and a source
-                Both pins low hold A's enable on, so a stopped ``clk_a`` looks                                                                  stopped while it runs alone, with a check that
-                like A running alone, and a source that stops with its enable                                                                   the other source does not start
+G3    serious   The draft claimed recovery at reset release with the selected   The limits of the clock switch are stated in the integration    ``test=resets``: ``clk_b`` selected in core
+                source stopped, and by ``rst_core_n`` after a source stops.     notes (section 4.2).                                            reset and stopped at the release;
+                Both pins low hold A's enable on, so a stopped ``clk_a`` looks                                                                  ``test=events``: ``clk_b`` stopped while it runs
+                like A running alone, and a source that stops with its enable                                                                   alone, and ``clk_a`` does not start (run 030)
                 on keeps the other source's request low (its gate stays open
                 if it stopped high).
-G4    serious   The draft's tests reached the settle window with both sources   ``clk_b`` is stopped and restarted at set offsets.              the case of G1
+G4    serious   The draft's tests reached the settle window with both sources   ``clk_b`` is stopped and restarted at set offsets.              the trials of G1
                 running. A switch settles within about 65 ns, and the next
                 access is decided six ``clk_ctrl`` edges (about 98 ns) after a
                 write, so those cases cannot occur.
-G5    serious   "Equal to release 1.2 on every layer" had no reference.         The digests of every layer of release 1.2 are taken from its    ``doc/releases/1.2.layers``,
-                Release 1.2 recorded its base layers only, so a rebuilt start   handed-off GDS, identified by its recorded file digest, before  ``make layer-check`` on the start and
-                was compared with itself, and a metal layer that differed from  the ECO starts.                                                 ``make mask-diff`` against the record, in
-                the masks made would have been listed as unchanged.                                                                             release 1.3's release run
+G5    serious   "Equal to release 1.2 on every layer" had no reference.         The digests of every layer of release 1.2 are taken from its    ``doc/releases/1.2.layers``, ``make
+                Release 1.2 recorded its base layers only, so a rebuilt start   handed-off GDS, identified by its recorded file digest, before  layer-check`` on the start and ``make
+                was compared with itself, and a metal layer that differed from  the ECO starts.                                                 mask-diff`` against the record (runs 028 and
+                the masks made would have been listed as unchanged.                                                                             030)
 ====  ========  ==============================================================  ==============================================================  ================================================
