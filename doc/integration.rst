@@ -465,37 +465,38 @@ setup and hold of ``if_tdata[0]`` and ``if_tvalid``.
 9. Figures of the release run
 =============================
 
-The release run of release 1.2 (run 024) built the block from a clean checkout of the release commit with
-``make signoff`` and ``make handoff``. It rebuilt release 1.1, whose sign-off gave SIGNOFF PASS, made the switch-done ECO
-on it, whose own sign-off gave SIGNOFF PASS, and wrote the hand-off from the ECO's layout. The kit's density rules
-(run 026) leave only the chip's TopMetal2 rule of section 2.1 open. The figures below come from the ECO's sign-off,
-from the project's own checks on the ECO's layout and from the hand-off checks, beside those of release 1.1 (run 020).
-Slack is the worst over the slow, typical and fast corners.
+The release run of release 1.3 (run 030) built the block from a clean checkout of the release commit with
+``make signoff`` and ``make handoff``. It rebuilt release 1.1, made release 1.2's ECO on it and release 1.3's ECO on
+that, signed off release 1.3, whose sign-off gave SIGNOFF PASS, and wrote the hand-off from its layout. The kit's
+density rules (run 032) leave only the chip's TopMetal2 rule of section 2.1 open, and its extra rules found nothing
+(run 031). The figures below come from release 1.3's sign-off, from the project's own checks on its layout and from
+the hand-off checks, beside those of release 1.2 (run 024). Slack is the worst over the slow, typical and fast
+corners.
 
 ========================================  ==============================================  =====================================  =====================
-Figure                                    Release 1.2 (run 024)                           Release 1.1 (run 020)                  Limit
+Figure                                    Release 1.3 (run 030)                           Release 1.2 (run 024)                  Limit
 ========================================  ==============================================  =====================================  =====================
-setup slack, cellular / general / shift   +0.254 / +0.515 / +1.946 ns                     +0.254 / +0.523 / +1.947 ns            0
-hold slack, cellular / general / shift    +0.116 / +0.116 / +0.093 ns                     +0.116 / +0.116 / +0.094 ns            0
+setup slack, cellular / general / shift   +0.254 / +0.515 / +1.946 ns                     +0.254 / +0.515 / +1.946 ns            0
+hold slack, cellular / general / shift    +0.116 / +0.116 / +0.093 ns                     +0.116 / +0.116 / +0.093 ns            0
 hold at the east outputs, general, fast   +0.194 ns                                       +0.194 ns                              0
 insertion from ``clk_a`` / ``clk_b``      2.175 / 2.178 ns (slow)                         2.175 / 2.178 ns                       2.7 ns, within 0.3 ns
 skew at the core registers and SRAMs      0.520 ns                                        0.520 ns                               0.6 ns
 shortest core-clock phase, slow/typ/fast  4.043 / 4.051 / 4.058 ns                        4.043 / 4.051 / 4.058 ns               4.0 ns
 worst duty-cycle distortion, slow         32.9 ps                                         32.9 ps                                40 ps
-clock-switch test                         20 switches, 21,898 cycles, all traces matched  20 switches, 21,447 cycles             50,000 cycles
-                                          and SWITCH_DONE checked after each
+clock-switch test                         20 switches, 21,907 cycles, all traces matched  20 switches, 21,898 cycles             50,000 cycles
+                                          and the host procedure kept after each
 static drop, worst net                    0.041% (262 feed points)                        0.041%                                 2%
 power, sustained sweep, typical           43.7 mW                                         43.7 mW                                none
 die                                       2464.56 x 1232.28 um                            the same                               3,037,100 um2
 utilization, logic cells and SRAMs        58.4%, 59.1% with the spares                    58.4%, 59.1% with the spares           none
-ECO                                       26 spares used, 63 nets routed, no cell added,  none                                   metal only
-                                          moved or resized
-constraint read-back, 12 slacks           within 0.2 ps of the sign-off                   within 0.1 ps of the sign-off          5 ps
+ECO                                       12 spare gates and 1 spare diode used, 32 nets  26 spares used, 63 nets routed         metal only
+                                          routed, no cell added, moved or resized
+constraint read-back, 12 slacks           within 0.5 ps of the sign-off                   within 0.2 ps of the sign-off          5 ps
 east window, smallest margin              0.326 ns (general, fast, early side)            0.326 ns (general, fast, early side)   0
 LEF check, antenna figures included       every item passed                               every item passed                      none
 ========================================  ==============================================  =====================================  =====================
 
-The ECO's sign-off does not run the density rules, which run in their own configuration, nor the kit's extra rules,
-which ran once on the same layout (run 025). It treats the SRAMs as the kit's black boxes in DRC and LVS. The drop
+Release 1.3's sign-off does not run the density rules, which run in their own configuration, nor the kit's extra rules,
+which ran once on the same layout (run 031). It treats the SRAMs as the kit's black boxes in DRC and LVS. The drop
 figure holds for the TopMetal2 rows of section 3. The Liberty views were written and checked in one session for each
 mode and corner, because a session with several corners loaded gives the fast view the slow corner's delays.

@@ -12,7 +12,7 @@ Mannar-DIF releases
 
 A release of ``mannar_dif`` is a commit of this repository that a release run has built from a clean checkout, signed
 off and turned into hand-off views. Releases are named by commit, because a tag does not travel with the branch, and the repository keeps no tag. The
-base layers of each release, the GDS layers below Metal1, are recorded as digests (section 5), so that a metal-only
+base layers of each release, the GDS layers below Metal1, are recorded as digests (section 6), so that a metal-only
 ECO of the release can show that its rebuilt start still fits the masks already made.
 
 The releases are listed in this table.
@@ -26,6 +26,8 @@ Release  Commit                       Release run     Content
                                                       rules, clock distortion at its cause; RTL unchanged
 1.2      23d80b6                      024             switch-done interrupt as a metal-only ECO on release 1.1's
                                                       spare cells; only Metal1 to Metal5 and Via1 to Via4 change
+1.3      0cdb301                      030             a stopped clock source no longer holds the host port, as a
+                                                      second metal-only ECO on release 1.2's layout and spares
 =======  ===========================  ==============  ===============================================================
 
 2. Release 1.0
@@ -71,7 +73,7 @@ IHP SG13G2 kit          no version in ``$PDK_ROOT/ihp-sg13g2``, tree SHA-256    
 ======================  ======================================================================  ================================
 
 Neither the flow scripts nor the kit are a git checkout on this machine, and neither carries a version number. The
-tree digest (section 6.1) stands in for one, and any change to a file of the tree changes it.
+tree digest (section 7.1) stands in for one, and any change to a file of the tree changes it.
 
 2.3 Base layers
 ---------------
@@ -191,10 +193,79 @@ release-record RELEASE=1.2 RELEASE_RUN=024``. They equal release 1.1's.
 .. include:: releases/1.2.digests
    :literal:
 
-5. Base-layer digests
+5. Release 1.3
+==============
+
+5.1 Build and sign-off
+----------------------
+
+Release 1.3 is commit ``0cdb301d06423132a5ee4f864947c80d44be2d41``. It is a metal-only ECO of release 1.2: the frozen RTL and testbench are
+those of release 1.1, release 1.2's patches apply first, and the change is ``eco/host_port`` (specification section
+14.4). Run 030 built it on 2026-12-23 from a clean checkout with an empty build folder, with ``make signoff`` and
+``make handoff`` on 8 flow threads. ``make signoff`` rebuilt release 1.1, made release 1.2's ECO on it and release
+1.3's ECO on that, and signed off release 1.3 alone (version 1.6d), which gave SIGNOFF PASS with 30 checks.
+The rebuilt releases 1.1 and 1.2 were not signed off again. They are held to their releases by the base check and by
+the check of every layer (section 5.3), and were signed off in runs 020 and 024. The project's checks ran on release
+1.3's layout, and every hand-off view passed its check. The kit's extra rules ran once on release 1.3's layout (run
+031), and the density rules once on its filled GDS (run 032), where the chip's TopMetal2 rule TM2.c is again the one
+open item. The record of the run is "Run 030: release 1.3".
+
+Against release 1.2 it answers every core-register access with SLVERR at once while a clock switch has not settled,
+so a stopped source no longer holds the host port (interface description, section 4.2). No cell is added, removed,
+resized or moved: twelve spare gates and one spare diode take the change, and 32 nets are routed again with every
+other net held.
+
+5.2 Tools and kit
+-----------------
+
+``make release-versions`` read the same five versions as for release 1.1 (section 3.2) on the machine of run 030, an
+AMD EPYC with 15 cores of the same kind as run 024's.
+
+5.3 Layers against release 1.2 and release 1.1
+----------------------------------------------
+
+Release 1.2 recorded the digests of its base layers only, so before this ECO the digests of every layer of the GDS
+that run 024 handed off were written to ``doc/releases/1.2.layers`` by ``make layer-record RELEASE=1.2
+RELEASE_RUN=024``. The file was identified by the file SHA-256 that ``doc/releases/1.2.digests`` records
+(``e581da1b…``), so the record is of the masks of release 1.2. The ECO's start, release 1.2 rebuilt, equals that
+record on all 42 layers (``make layer-check RELEASE=1.2``), and the start and the ECO's own filled GDS have release
+1.1's base-layer digests (23 of 23).
+
+``make mask-diff`` compared every layer of release 1.3's GDS with the record of release 1.2 and with the rebuilt
+release 1.1. The layers that changed are given in this table. Every other layer is unchanged against both.
+
+=================  =======  ==============  ==============  ==============
+Layer              GDS      Shapes, 1.1     Shapes, 1.2     Shapes, 1.3
+=================  =======  ==============  ==============  ==============
+Metal1.drawing     8/0           8,555,811       8,555,839       8,555,851
+Metal2.drawing     10/0          4,397,917       4,398,221       4,398,496
+Metal2.filler      10/22           187,073         186,975         186,879
+Via1.drawing       19/0          3,121,497       3,121,525       3,121,537
+Via2.drawing       29/0          1,616,281       1,616,415       1,616,525
+Metal3.drawing     30/0          1,840,637       1,841,029       1,841,331
+Metal3.filler      30/22           146,383         146,100         145,859
+Via3.drawing       49/0            832,908         832,954         832,990
+Metal4.drawing     50/0            183,159         183,234         183,314
+Metal4.filler      50/22           130,352         130,218         130,020
+Via4.drawing       66/0            207,356         207,348         207,354
+Metal5.drawing     67/0             39,062          39,049          39,058
+Metal5.filler      67/22           125,573         125,576         125,576
+=================  =======  ==============  ==============  ==============
+
+Metal5.filler has as many shapes as in release 1.2, but not the same ones. The 29 other layers are the base layers,
+the metal pin layers, Metal1's fill, TopVia1 to TopMetal2 and the marker layers. Texts are not compared.
+
+The digests of release 1.3's base layers were written from run 030's ``build/eco13/layout/eco.gds`` by ``make
+release-record RELEASE=1.3 RELEASE_RUN=030``, and those of every layer by ``make layer-record RELEASE=1.3
+RELEASE_RUN=030``, for the next ECO. The base-layer digests equal release 1.1's.
+
+.. include:: releases/1.3.digests
+   :literal:
+
+6. Base-layer digests
 =====================
 
-5.1 Purpose
+6.1 Purpose
 -----------
 
 A metal-only ECO of a release rebuilds the release's layout from its commit and then changes metal only, so its metal
@@ -202,7 +273,7 @@ has to fit the base masks already made. A change of tool or kit between the rele
 while every sign-off check still passes. The ECO must therefore run ``make base-check RELEASE=X`` on the GDS of its
 rebuilt start, and must stop when the check fails.
 
-5.2 Layers
+6.2 Layers
 ----------
 
 The layers are taken from the kit's KLayout layer table (``libs.tech/klayout/tech/sg13g2.lyp``). The table lists the
@@ -215,7 +286,7 @@ The other layers of run 017's GDS are not digested. Besides the metals and vias 
 marker (25/0), TEXT (63/0), Recog.diode (99/31), prBoundary (189/4) and 235/4. The kit's table does not name 235/4,
 which comes with two of the kit's SRAM cells (``RSC_IHPSG13_CDLYX1`` and ``RM_IHPSG13_1P_COLCTRL2``).
 
-5.3 Digest
+6.3 Digest
 ----------
 
 ``scripts/release/layer_digest.py`` reads the GDS with KLayout's Python module and takes each shape of a layer through
@@ -234,7 +305,7 @@ The script stops with FAIL on a missing GDS or table, a missing top cell, a data
 that is placed but not defined in the GDS, and a shape without area on a digested layer. On run 017's GDS it took
 about 65 s with two worker processes and at most 1.7 GB of resident memory in one process, for 23.0 million shapes.
 
-5.4 Check
+6.4 Check
 ---------
 
 ``scripts/release/base_check.py`` compares the digests of the GDS under check with the release's committed file
@@ -242,10 +313,10 @@ layer by layer, on name, GDS number, shape count and digest. It prints a PASS or
 on any differing or missing layer, on a missing file, on a file not written by ``layer_digest.py`` and on a line it
 cannot parse. The last line is ``BASE CHECK PASSED`` or ``BASE CHECK FAILED`` with the differing layers.
 
-6. Targets
+7. Targets
 ==========
 
-6.1 Make targets
+7.1 Make targets
 ----------------
 
 The targets are defined in ``scripts/release/release.mk``. They never start the flow, and the digest targets fail on a
@@ -267,11 +338,17 @@ Target                                               Action
                                                      alone
 ``base-check-reshape``                               passes only when ``base-check`` passes on a copy of the release
                                                      GDS in another hierarchy and shape order
-``mask-diff``                                        digests every layer of ``MASK_ECO`` and ``MASK_BASE`` and fails
-                                                     unless only Metal1 to Metal5 and Via1 to Via4 (fill included)
-                                                     differ
+``mask-diff``                                        digests every layer of ``MASK_ECO`` and ``MASK_BASE`` (a GDS or a
+                                                     record of every layer) and fails unless only Metal1 to Metal5
+                                                     and Via1 to Via4 (fill included) differ
 ``mask-diff-fault``                                  passes only when ``mask-diff`` fails on a copy of the ECO's GDS
                                                      with one Activ shape moved by 0.01 um
+``layer-record RELEASE=X RELEASE_RUN=NNN``           writes ``doc/releases/X.layers``, the digests of every layer of
+                                                     ``RELEASE_GDS``, metal and fill included, and refuses to
+                                                     overwrite an existing file
+``layer-check RELEASE=X``                            every layer of ``RELEASE_GDS`` against ``doc/releases/X.layers``
+``layer-check-fault``                                passes only when ``layer-check`` fails on a copy of the GDS with
+                                                     one Metal3 shape moved by 0.01 um, on Metal3.drawing alone
 ===================================================  ==============================================================
 
 The variables of the targets are given in this table.
@@ -290,7 +367,7 @@ Variable            Default                                                 Mean
 ``RELEASE_PYTHON``  ``$PYTHON_EXE``                                         Python with the KLayout module
 ==================  ======================================================  ===========================================
 
-6.2 Check runs
+7.2 Check runs
 --------------
 
 The check and its two test targets were run on run 017's GDS, with the results given in this table. The last row

@@ -1081,6 +1081,7 @@ used spare with the release whose ECO used it (1.2 or 1.3).
 ``signoff/mannar_dif_eco13.toml`` names the design file and testbench with both patches, takes their synthesis as the
 reference of the equivalence check, and starts ``[frozen]`` from release 1.2's final database
 (``build/eco/layout/eco.odb``). It keeps the clock tree, the placement, the base layers, the pins, their order and the
-outline, with TopVia1 to TopMetal2 unchanged, and its goal ``nets_rerouted`` equals the route's list. Release 1.3's
-route lists the script's 22 nets together with any held nets that it released from routing violations and the tie nets
-of any spare diodes used, and the release run gives their number, the route's time and the worst slack after the ECO.
+outline, with TopVia1 to TopMetal2 unchanged, and its goal ``nets_rerouted`` equals the route's list. In the release run (run 030) the route listed 32 nets: the script's 30, the held net
+``u_cpower.delay_bwcorr[30]`` released from four Metal2 shorts, and the tie net of ``spare_g076_diode``, which repaired
+the antenna of ``eco_read_gated``. It took three sessions, 24 s of routing in the last, and left the worst slack of
+release 1.2 unchanged (setup +0.254 ns, hold +0.093 ns).

@@ -130,6 +130,13 @@ slew over the limit             n/a            7 pins         none
 equivalence                     n/a            4 registers    passed
 ==============================  =============  =============  =============
 
-What was not checked here: the sign-off of attempt 3 is recorded with the release run, which makes the same ECO from a
-rebuilt start. Attempts 1 and 2 were run with the release 1.2 testbench and the host-port RTL, before the testbench
-patch of release 1.3 was final.
+The sign-off of attempt 3, with the final testbench and the goal ``nets_rerouted`` at 32, passed every check but the
+record, which needs a row of ``runs/signoff.csv`` that only the release run's ``--record`` writes::
+
+   PASS  equiv        6 of 6 items passed, 169 s
+   PASS  electrical   28 of 28 items passed, 188 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF FAIL mannar_dif_eco13 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Attempts 1 and 2 were signed off with release 1.2's testbench and the host-port RTL, before the testbench patch of
+release 1.3 was final. The release run (run 030) made the same ECO from a rebuilt start.
