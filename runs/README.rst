@@ -40,6 +40,12 @@ Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)
 024    23d80b6 (1.2, clean)       release, ECO    +0.254    0          +0.093        0           0       1,135,265   ``024-release.rst``
 025    run 024's layout           extra DRC       n/a       n/a        n/a           n/a         0       n/a         ``025-extra-rules.rst``
 026    run 024's layout           density         n/a       n/a        n/a           n/a         TM2.c   n/a         ``026-density.rst``
+027    run 024's ECO, a copy      diode case      n/a       n/a        n/a           n/a         0       n/a         ``027-spare-diode.rst``
+028    run 024's layout, 1.3 ECO  ECO sign-off    +0.254    0          +0.093        0           0       1,135,265   ``028-host-port-eco.rst``
+029    RTL, mutants               bench           n/a       n/a        n/a           n/a         n/a     n/a         ``029-surviving-mutants.rst``
+030    0cdb301 (1.3, clean)       release, ECO    +0.254    0          +0.093        0           0       1,135,265   ``030-release.rst``
+031    run 030's layout           extra DRC       n/a       n/a        n/a           n/a         0       n/a         ``031-extra-rules.rst``
+032    run 030's layout           density         n/a       n/a        n/a           n/a         TM2.c   n/a         ``032-density.rst``
 =====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =================================
 
 Area is the standard-cell area with buffers for synthesis, the design area with the SRAMs for placement, and the
@@ -47,5 +53,5 @@ standard-cell area for the sign-off runs. From run 009 on, the figures are the s
 corner. Run 009 counts its 37 minimum-area markers under DRC of the router's checker, while the KLayout deck found none.
 
 From run 018 on, each record names the machine that ran it and gives the figures of each stage from
-``make stage-figures``, so that a rebuild elsewhere can be compared stage by stage. Runs 018 to 026 ran on an AMD EPYC
+``make stage-figures``, so that a rebuild elsewhere can be compared stage by stage. Runs 018 to 032 ran on an AMD EPYC
 with 15 cores.
