@@ -17,7 +17,7 @@ RELEASE_PYTHON ?= $(PYTHON_EXE)
 comma := ,
 
 .PHONY: release-versions release-digests release-record base-check base-check-fault base-check-reshape mask-diff \
-        mask-diff-fault layer-record layer-check layer-check-fault pin-record
+        mask-diff-fault layer-record layer-check layer-check-fault pin-record pin-net-record
 
 # ------------------------------------------------------------------------------
 # Tool and kit versions
@@ -123,6 +123,42 @@ pin-record:
 	    --antenna $(PIN_BUILD)/$(RELEASE).antenna > $(PIN_BUILD)/check_lef.log 2>&1; \
 	 status=$$?; grep -hE "^(FAIL|LEF PINS)" $(PIN_BUILD)/check_lef.log; exit $$status
 	cp $(PIN_BUILD)/$(RELEASE).pins $(PIN_BUILD)/$(RELEASE).antenna $(RELEASE_DOC)/
+
+# ------------------------------------------------------------------------------
+# Pin nets of a release
+# ------------------------------------------------------------------------------
+# PIN_DB is the release's layout rebuilt from its commit. The record is taken
+# only when the antenna figures that its pin nets give equal the release's
+# antenna record on every pin, layer and figure.
+pin-net-record:
+	$(if $(RELEASE),,$(error RELEASE is not set, for example make pin-net-record RELEASE=1.3 RELEASE_RUN=040 PIN_DB=file))
+	$(if $(RELEASE_RUN),,$(error RELEASE_RUN is not set, the run that rebuilt release $(RELEASE)))
+	@test ! -e $(RELEASE_DOC)/$(RELEASE).pinnets || { echo "FAIL pin-net-record: $(RELEASE_DOC)/$(RELEASE).pinnets exists already"; exit 1; }
+	@for file in $(PIN_DB) $(RELEASE_DOC)/$(RELEASE).antenna; do \
+	    test -f $$file || { echo "FAIL pin-net-record: missing $$file"; exit 1; }; \
+	done
+	@mkdir -p $(PIN_BUILD)
+	PIN_NET_DB=$(PIN_DB) PIN_NET_OUT=$(PIN_BUILD)/$(RELEASE).pinnets \
+	    PIN_NET_SOURCE="release $(RELEASE) rebuilt in run $(RELEASE_RUN), $(PIN_DB_NAME)" \
+	    openroad -no_init -exit -threads 1 scripts/pins/pin_net_record.tcl > $(PIN_BUILD)/pin_nets.log 2>&1 \
+	    || { tail -n 20 $(PIN_BUILD)/pin_nets.log; exit 1; }
+	@grep -h "^PIN NETS" $(PIN_BUILD)/pin_nets.log
+	echo "read_db $(PIN_DB); write_abstract_lef -bloat_occupied_layers $(PIN_BUILD)/rebuilt.lef" > $(PIN_BUILD)/abstract.tcl
+	openroad -no_init -exit -threads 1 $(PIN_BUILD)/abstract.tcl > $(PIN_BUILD)/abstract.log 2>&1 \
+	    || { tail -n 20 $(PIN_BUILD)/abstract.log; exit 1; }
+	LEF_FILE=$(PIN_BUILD)/rebuilt.lef HANDOFF_DB=$(PIN_DB) openroad -no_init -exit -threads 1 \
+	    scripts/handoff/lef_antenna.tcl > $(PIN_BUILD)/lef_antenna.log 2>&1 || { tail -n 20 $(PIN_BUILD)/lef_antenna.log; exit 1; }
+	python3 scripts/pins/lef_pins.py antenna-record --lef $(PIN_BUILD)/rebuilt.lef \
+	    --label "release $(RELEASE) rebuilt in run $(RELEASE_RUN)" --out $(PIN_BUILD)/rebuilt.antenna
+	@grep -v '^#' $(RELEASE_DOC)/$(RELEASE).antenna > $(PIN_BUILD)/recorded.figures; \
+	 grep -v '^#' $(PIN_BUILD)/rebuilt.antenna > $(PIN_BUILD)/rebuilt.figures; \
+	 diff $(PIN_BUILD)/recorded.figures $(PIN_BUILD)/rebuilt.figures > $(PIN_BUILD)/antenna.diff; \
+	 if [ -s $(PIN_BUILD)/antenna.diff ]; then \
+	     echo "FAIL pin-net-record: the rebuilt pin nets give other antenna figures than $(RELEASE_DOC)/$(RELEASE).antenna"; \
+	     head -n 20 $(PIN_BUILD)/antenna.diff; exit 1; \
+	 fi
+	@echo "PIN NETS the rebuilt pin nets give release $(RELEASE)'s antenna figures on every pin"
+	cp $(PIN_BUILD)/$(RELEASE).pinnets $(RELEASE_DOC)/
 
 # ------------------------------------------------------------------------------
 # Seen to fail, and seen to pass
