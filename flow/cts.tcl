@@ -65,6 +65,12 @@ foreach name {clk_a clk_b clk_ctrl scan_clk} {
     [lindex $buffer 2] connect $port_net
 }
 
+# The port cells then take release 1.3's masters and places, with the pin
+# nets' wiring (flow/pin_nets.tcl), before the tree is built below them.
+source flow/pin_nets.tcl
+set pin_nets [pin_nets_read $pin_net_file]
+pin_nets_place $pin_nets {clk_a clk_b clk_ctrl scan_clk} 0
+
 # ------------------------------------------------------------------------------
 # Forwarded clock among the east registers
 # ------------------------------------------------------------------------------

@@ -94,6 +94,8 @@ if {$step eq "electrical"} {
 if {$step eq "round"} {
     set input $::env(ECO_INPUT)
     load_stage $input
+    source flow/pin_nets.tcl
+    set pin_nets [pin_nets_read $pin_net_file]
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.50
@@ -141,6 +143,7 @@ if {$step eq "round"} {
             -sequence "unbuffer,sizeup,swap,clone,split"
     }
     repair_timing -hold -setup_margin 0.05 -hold_margin 0.10 -max_utilization 75
+    pin_nets_restore $pin_nets
 
     # --------------------------------------------------------------------------
     # Legalization of new and resized cells

@@ -54,8 +54,10 @@ $(FLOW_BUILD)/2_2_floorplan.odb: $(FLOW_BUILD)/2_1_scan.odb flow/floorplan.tcl
 # replaces in place.
 PIN_RECORD  ?= doc/releases/1.3.pins
 PIN_ANTENNA ?= doc/releases/1.3.antenna
+PIN_NETS    ?= doc/releases/1.3.pinnets
 
-$(FLOW_BUILD)/2_3_pins.odb: $(FLOW_BUILD)/2_2_floorplan.odb flow/pins.tcl scripts/pins/record.tcl $(PIN_RECORD)
+$(FLOW_BUILD)/2_3_pins.odb: $(FLOW_BUILD)/2_2_floorplan.odb flow/pins.tcl scripts/pins/record.tcl $(PIN_RECORD) \
+                            flow/pin_nets.tcl $(PIN_NETS)
 	$(call flow_stage,2_3_pins,PIN_RECORD=$(PIN_RECORD) $(FLOW_OPENROAD) flow/pins.tcl)
 	@grep -h "^PINS" $(FLOW_BUILD)/2_3_pins.log
 
@@ -93,7 +95,7 @@ cts: $(FLOW_BUILD)/4_1_cts.odb
 	     $(FLOW_BUILD)/4_1_branches.log; \
 	 test $$insertion -eq 0 -a $$pulse -eq 0 -a $$branches -eq 0
 
-$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl flow/pin_nets.tcl
 	$(call flow_stage,4_1_cts,$(FLOW_OPENROAD) flow/cts.tcl)
 
 # ------------------------------------------------------------------------------
@@ -106,7 +108,7 @@ $(FLOW_BUILD)/4_1_scan.odb: $(FLOW_BUILD)/4_1_cts.odb flow/scan.tcl
 	$(call flow_stage,4_1_scan,SCAN_STEP=leaves $(FLOW_OPENROAD) flow/scan.tcl)
 	@grep -h "^SCAN leaves" $(FLOW_BUILD)/4_1_scan.log
 
-$(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/4_1_scan.odb flow/repair.tcl
+$(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/4_1_scan.odb flow/repair.tcl flow/pin_nets.tcl
 	$(call flow_stage,4_2_repair,$(FLOW_OPENROAD) flow/repair.tcl)
 
 # ------------------------------------------------------------------------------
@@ -114,13 +116,13 @@ $(FLOW_BUILD)/4_2_repair.odb: $(FLOW_BUILD)/4_1_scan.odb flow/repair.tcl
 # ------------------------------------------------------------------------------
 route: $(FLOW_BUILD)/5_3_route.odb
 
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_2_repair.odb flow/route.tcl
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_2_repair.odb flow/route.tcl flow/pin_nets.tcl
 	$(call flow_stage,5_1_grt,ROUTE_STEP=global $(FLOW_OPENROAD) flow/route.tcl)
 
 $(FLOW_BUILD)/5_2_antenna.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
 	$(call flow_stage,5_2_antenna,ROUTE_STEP=antenna $(FLOW_OPENROAD) flow/route.tcl)
 
-$(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_antenna.odb flow/route.tcl
+$(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_antenna.odb flow/route.tcl flow/pin_nets.tcl
 	$(call flow_stage,5_3_route,ROUTE_STEP=detail $(FLOW_OPENROAD) flow/route.tcl)
 
 # ------------------------------------------------------------------------------
@@ -128,7 +130,7 @@ $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_antenna.odb flow/route.tcl
 # ------------------------------------------------------------------------------
 eco: $(FLOW_BUILD)/5_4_eco.odb
 
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl flow/report.tcl
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl flow/report.tcl flow/pin_nets.tcl
 	$(call flow_stage,5_4_eco,$(FLOW_OPENROAD) flow/eco.tcl)
 	@grep -h "^ECO" $(FLOW_BUILD)/5_4_eco.log
 

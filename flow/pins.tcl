@@ -87,4 +87,11 @@ if {[llength $conflicts]} {
 
 puts "PINS [dict size $recorded] signal pins placed from $record_file, none within $pin_keep_out um of an SRAM"
 
+# ------------------------------------------------------------------------------
+# Port cell sites
+# ------------------------------------------------------------------------------
+source flow/pin_nets.tcl
+set pin_nets [pin_nets_read $pin_net_file]
+pin_nets_reserve $pin_nets
+
 save_stage 2_3_pins

@@ -15,9 +15,16 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
-# Every data port gets a buffer of its own. Ports that already drive a buffer
-# alone keep it, and the clock inputs have theirs from the tree stage.
+# Every data port gets a buffer of its own. The clock inputs have theirs from
+# the tree stage, marked here so that buffer_ports passes over them.
+source flow/pin_nets.tcl
+set pin_nets [pin_nets_read $pin_net_file]
+set clock_ports {clk_a clk_b clk_ctrl scan_clk}
+pin_nets_keep $pin_nets $clock_ports
 buffer_ports -inputs -outputs
+
+# Each port cell takes release 1.3's master and place (flow/pin_nets.tcl).
+pin_nets_place $pin_nets [lmap port [dict keys $pin_nets] { expr {$port in $clock_ports ? [continue] : $port} }]
 
 # ------------------------------------------------------------------------------
 # East hold delay
@@ -35,6 +42,7 @@ foreach bterm [$block getBTerms] {
     if {![string match vid_* [$bterm getName]]} continue
     set buffer [[[$bterm getNet] getFirstOutput] getInst]
     set input  [$buffer findITerm A]
+    $buffer setDoNotTouch 0
     foreach stage {1 2 3} {
         set name  east_hold_[incr delays]
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
@@ -48,6 +56,7 @@ foreach bterm [$block getBTerms] {
         [$delay findITerm X] connect $net
         set input [$delay findITerm A]
     }
+    $buffer setDoNotTouch 1
 }
 global_connect
 
@@ -81,14 +90,17 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 75 \
 # judged one corner at a time by flow/report.tcl.
 set_false_path -hold -to [get_ports {vid_*}]
 repair_timing -hold -setup_margin 0.10 -hold_margin 0.12 -max_utilization 75
+pin_nets_restore $pin_nets
 
 # ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
 set_placement_padding -global -left 1 -right 1
+pin_nets_padding $pin_nets
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+pin_nets_restore $pin_nets
 
 estimate_parasitics -placement
 report_design_area

@@ -56,10 +56,14 @@ if {$step eq "global"} {
     # Routed wires load some drivers far more than placement showed, so slew
     # and setup are repaired again, then hold, with the same moves and margins
     # as after the tree. Each repair is routed incrementally.
+    source flow/pin_nets.tcl
+    set pin_nets [pin_nets_read $pin_net_file]
     estimate_parasitics -global_routing
     repair_design -slew_margin 20 -cap_margin 20
+    pin_nets_restore $pin_nets
     global_route -start_incremental
     set_placement_padding -global -left 1 -right 1
+    pin_nets_padding $pin_nets
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_design.rpt
 
@@ -76,6 +80,7 @@ if {$step eq "global"} {
     set_clock_uncertainty -hold 0.13 $sram_clocks
     puts "ROUTE SRAM clock pins with the wider hold margin: [llength $sram_clocks]"
     repair_timing -hold -setup_margin 0.10 -hold_margin 0.12 -max_utilization 75
+    pin_nets_restore $pin_nets
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
@@ -119,6 +124,10 @@ if {$step eq "detail"} {
     if {![grt::have_routes]} {
         error "route: 5_2_antenna holds no global routes"
     }
+
+    # Pin nets take release 1.3's wiring as fixed, which the router keeps.
+    source flow/pin_nets.tcl
+    pin_nets_wire [pin_nets_read $pin_net_file]
 
     detailed_route \
         -output_drc $build_dir/5_3_route_drc.rpt \

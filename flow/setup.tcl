@@ -9,6 +9,7 @@ set sram_cells   {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bis
                   RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set build_dir    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set sdc_file     sdc/flow.sdc
+set pin_net_file [expr {[info exists ::env(PIN_NETS)] ? $::env(PIN_NETS) : "doc/releases/1.3.pinnets"}]
 
 # ------------------------------------------------------------------------------
 # Corners
