@@ -12,7 +12,7 @@ set tree_wire_cap   2.0e-4
 set tree_inverters  {sg13g2_inv_4 0.048 sg13g2_inv_8 0.096 sg13g2_inv_16 1e9}
 set tree_span       100.0
 set tree_taper      {sg13g2_inv_4 sg13g2_inv_8}
-set tree_gated      {sg13g2_inv_4 sg13g2_inv_8}
+set tree_gated      {{sg13g2_inv_2 0.120 sg13g2_inv_4 1e9} sg13g2_inv_8}
 # Levels of a region's tree after which SRAM clock pins and clock gates join
 # it (flow/cts.tcl gives the reasons)
 set tree_sram_level 2

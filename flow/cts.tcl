@@ -113,11 +113,14 @@ puts "CTS forwarded clock buffer placed among $east_count east registers"
 # a small inverter beside it drives one inverter in the middle of every eight
 # of its registers.
 # The gate's output rises slower than it falls, which shortens the high phase
-# of its registers (40 ps behind the sg13g2_buf_8 of run 017, slow corner).
-# The first inverter is an sg13g2_inv_4, whose stronger drive into the second
-# stage brings the gated registers about 45 ps closer to the ungated ones than
-# the sg13g2_inv_2 of release 1.3 did, with the same shortest phase (trial
-# tree on release 1.3's placement).
+# of its registers, and the more so the more it drives: an sg13g2_slgcp_1
+# added 34.6 ps of distortion on average behind an sg13g2_inv_4 in run 038,
+# and 29.8 ps behind an sg13g2_inv_2. The first inverter is therefore an
+# sg13g2_inv_2, whose slow rise also delays the gate's early falling edge
+# (-19 ps on average), which took the worst distortion from 42.8 to 26.0 ps
+# on run 038's routed layout (run 040). Where its load estimate exceeds
+# 0.120 pF it is an sg13g2_inv_4, because three such branches behind an
+# sg13g2_inv_2 overshot to -61 ps and arrived 0.13 ns late.
 # A gate and the two inverters behind it take longer than four inverter
 # stages of the region trees: with the gates joining after four levels, as in
 # release 1.3, the gated registers of release 1.4's first placement arrived
@@ -170,7 +173,7 @@ proc clock_loads {net} {
                 error "cts: [$instance getName] gates [llength $gated] registers, more than 64"
             }
             lassign [tree_item [$instance findITerm GCLK]] x y
-            [lindex [tree_stage clk_gated $x $y $drivers $first] 2] connect $gated_net
+            [lindex [tree_stage clk_gated $x $y $drivers "" $first] 2] connect $gated_net
         } else {
             dict lappend loads registers [tree_item $iterm]
             dict incr kinds [$master getName]
