@@ -16,6 +16,8 @@ set step $::env(FINAL_STEP)
 # wires.
 if {$step eq "fill"} {
     load_stage 5_4_eco
+    source flow/pin_nets.tcl
+    pin_nets_release
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose

@@ -149,7 +149,7 @@ FLOW_RESULTS  = $(FLOW_BUILD)/results
 
 final: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_BUILD)/6_1_fill.odb: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl
+$(FLOW_BUILD)/6_1_fill.odb: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl flow/pin_nets.tcl
 	$(call flow_stage,6_1_fill,FINAL_STEP=fill $(FLOW_OPENROAD) flow/final.tcl)
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_BUILD)/6_1_fill.odb flow/final.tcl

@@ -58,18 +58,80 @@ proc pin_nets_footprint {cell} {
 # Sites held for the port cells
 # ------------------------------------------------------------------------------
 # One site clear on each side, as detailed placement pads every cell.
+# Cells under the fixed Metal1 and Metal2 wiring could not be reached by
+# their own nets (68 shorts on Metal2 that the router could not mend, run
+# 042), so those wires' shapes inside the core are held as well, apart from
+# the port cells' own sites, until the fill stage.
+proc pin_nets_rect_minus {rect cut} {
+    lassign $rect x1 y1 x2 y2
+    lassign $cut a1 b1 a2 b2
+    if {$a1 >= $x2 || $a2 <= $x1 || $b1 >= $y2 || $b2 <= $y1} {
+        return [list $rect]
+    }
+    set pieces {}
+    if {$b1 > $y1} { lappend pieces [list $x1 $y1 $x2 $b1] }
+    if {$b2 < $y2} { lappend pieces [list $x1 $b2 $x2 $y2] }
+    set low  [expr {max($y1, $b1)}]
+    set high [expr {min($y2, $b2)}]
+    if {$a1 > $x1} { lappend pieces [list $x1 $low $a1 $high] }
+    if {$a2 < $x2} { lappend pieces [list $a2 $low $x2 $high] }
+    return $pieces
+}
+
 proc pin_nets_reserve {record} {
     set block [ord::get_db_block]
-    set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth]}]
-    set count 0
+    set core  [$block getCoreArea]
+    set site  [expr {[[[lindex [$block getRows] 0] getSite] getWidth]}]
+    set sites {}
     dict for {port entry} $record {
         foreach cell [dict get $entry cells] {
             lassign [pin_nets_footprint $cell] x1 y1 x2 y2
-            odb::dbBlockage_create $block [expr {$x1 - $site}] $y1 [expr {$x2 + $site}] $y2
-            incr count
+            set box [list [expr {$x1 - $site}] $y1 [expr {$x2 + $site}] $y2]
+            odb::dbBlockage_create $block {*}$box
+            lappend sites $box
         }
     }
-    puts "PIN NETS $count port cell sites held"
+
+    set probe [odb::dbNet_create $block pin_nets_probe]
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set held 0
+    dict for {port entry} $record {
+        if {[llength [dict get $entry ops]] == 0} continue
+        $paths begin [pin_nets_encode $probe [dict get $entry ops]]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set box [$shape cget -shape]
+                set layer [expr {[$box isVia] ? [[$box getTechVia] getBottomLayer] : [$box getTechLayer]}]
+                if {[$layer getName] ni {Metal1 Metal2}} continue
+                set rect [list [expr {max([$box xMin] - $site / 2, [$core xMin])}] [expr {max([$box yMin], [$core yMin])}] \
+                               [expr {min([$box xMax] + $site / 2, [$core xMax])}] [expr {min([$box yMax], [$core yMax])}]]
+                if {[lindex $rect 0] >= [lindex $rect 2] || [lindex $rect 1] >= [lindex $rect 3]} continue
+                set pieces [list $rect]
+                foreach cut $sites {
+                    set pieces [concat {*}[lmap piece $pieces { pin_nets_rect_minus $piece $cut }]]
+                }
+                foreach piece $pieces {
+                    odb::dbBlockage_create $block {*}$piece
+                    incr held
+                }
+            }
+        }
+    }
+    odb::dbNet_destroy $probe
+    puts "PIN NETS [llength $sites] port cell sites and $held pieces of fixed Metal1 and Metal2 wiring held"
+}
+
+proc pin_nets_release {} {
+    set released 0
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {![$blockage isSoft]} {
+            odb::dbBlockage_destroy $blockage
+            incr released
+        }
+    }
+    puts "PIN NETS $released hard blockages released"
 }
 
 # ------------------------------------------------------------------------------
@@ -287,10 +349,55 @@ proc pin_nets_restore {record} {
 # ------------------------------------------------------------------------------
 # Every path is laid as FIXED, which the detailed router keeps. A junction
 # names a recorded point or via, which the encoder numbers afresh.
-proc pin_nets_wire {record} {
+proc pin_nets_encode {net ops {recorded {}} {by_place {}}} {
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
     set encoder [odb::dbWireEncoder]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    $encoder begin $wire
+    set ids {}
+    foreach op $ops {
+        set args [lrange $op 1 end]
+        switch [lindex $op 0] {
+            path {
+                $encoder newPath [$tech findLayer [lindex $args 0]] FIXED
+            }
+            junction {
+                $encoder newPath [dict get $ids [lindex $args 0]] FIXED
+            }
+            point {
+                dict set ids [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 2]]
+            }
+            point_ext {
+                dict set ids [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 3]]
+            }
+            tech_via {
+                dict set ids [lindex $args 0] [$encoder addTechVia [$tech findVia [lindex $args 1]]]
+            }
+            rect {
+                $encoder addRect {*}$args
+            }
+            iterm {
+                set key [dict get $recorded [lindex $args 0]]
+                $encoder addITerm [dict get $by_place [lreplace $key end end [lindex $args 1]]]
+            }
+            bterm {
+                $encoder addBTerm [$block findBTerm [lindex $args 0]]
+            }
+            default {
+                error "pin_nets: wiring op [lindex $op 0] on [$net getName]"
+            }
+        }
+    }
+    $encoder end
+    return $wire
+}
+
+proc pin_nets_wire {record} {
+    set block [ord::get_db_block]
     set count 0
     dict for {port entry} $record {
         set ops [dict get $entry ops]
@@ -318,46 +425,7 @@ proc pin_nets_wire {record} {
             error "pin_nets: $port joins [dict size $by_place] cell pins, the record [dict size $recorded]"
         }
 
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        set wire [odb::dbWire_create $net]
-        $encoder begin $wire
-        set ids {}
-        foreach op $ops {
-            set args [lrange $op 1 end]
-            switch [lindex $op 0] {
-                path {
-                    $encoder newPath [$tech findLayer [lindex $args 0]] FIXED
-                }
-                junction {
-                    $encoder newPath [dict get $ids [lindex $args 0]] FIXED
-                }
-                point {
-                    dict set ids [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 2]]
-                }
-                point_ext {
-                    dict set ids [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 3]]
-                }
-                tech_via {
-                    dict set ids [lindex $args 0] [$encoder addTechVia [$tech findVia [lindex $args 1]]]
-                }
-                rect {
-                    $encoder addRect {*}$args
-                }
-                iterm {
-                    set key [dict get $recorded [lindex $args 0]]
-                    $encoder addITerm [dict get $by_place [lreplace $key end end [lindex $args 1]]]
-                }
-                bterm {
-                    $encoder addBTerm [$block findBTerm [lindex $args 0]]
-                }
-                default {
-                    error "pin_nets: wiring op [lindex $op 0] on $port"
-                }
-            }
-        }
-        $encoder end
+        pin_nets_encode $net $ops $recorded $by_place
         incr count
     }
     puts "PIN NETS $count pin nets wired as recorded"
