@@ -225,7 +225,9 @@ if {$step eq "round"} {
         }
     }
 
+    # The pin nets keep release 1.3's wiring (flow/pin_nets.tcl).
     destroy_wires $block
+    pin_nets_wire $pin_nets
     detailed_route \
         -output_drc $build_dir/5_4_eco_drc.rpt \
         -or_seed 1 \
@@ -237,6 +239,7 @@ if {$step eq "round"} {
         repair_antennas sg13g2_antennanp
         puts "ECO congested guides written again: [unmark_congested_guides $block]"
         destroy_wires $block
+        pin_nets_wire $pin_nets
         detailed_route \
             -output_drc $build_dir/5_4_eco_drc.rpt \
             -or_seed 1 \

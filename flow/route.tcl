@@ -127,7 +127,8 @@ if {$step eq "detail"} {
 
     # Pin nets take release 1.3's wiring as fixed, which the router keeps.
     source flow/pin_nets.tcl
-    pin_nets_wire [pin_nets_read $pin_net_file]
+    set pin_nets [pin_nets_read $pin_net_file]
+    pin_nets_wire $pin_nets
 
     detailed_route \
         -output_drc $build_dir/5_3_route_drc.rpt \
@@ -137,8 +138,11 @@ if {$step eq "detail"} {
         -verbose 1
 
     # Wires that the router lengthened can break the antenna rule again.
+    # repair_antennas drops the wiring of nets near the diodes that it adds,
+    # fixed pin nets too (scan_out[3] in run 043), so those are laid again.
     for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
         repair_antennas sg13g2_antennanp
+        pin_nets_wire $pin_nets
         detailed_route \
             -output_drc $build_dir/5_3_route_drc.rpt \
             -or_seed 1 \
