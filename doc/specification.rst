@@ -702,6 +702,16 @@ more than 200 um away, gets a buffer 4 um outside its pin edge during placement.
 off the macro's 64 fF output limit, and on an input it keeps the slew at the pin within the macro's characterized
 range.
 
+Release 1.4 replaces release 1.3 in place, so its pins and the nets that join them are taken from release 1.3's
+layout. Every signal pin keeps release 1.3's layer and rectangle (``doc/releases/1.3.pins``), and every pin net keeps
+release 1.3's cells and wiring (``doc/releases/1.3.pinnets``), so that the LEF's antenna figures stay within release
+1.3's. The pin stage holds the recorded port-cell sites with hard blockages. The tree stage gives the clock inputs'
+port buffers, and the repair stage every other port cell, the recorded master, origin and orientation, and adds the
+recorded diodes and ``scan_en``'s two further buffers, which take the port cell's loads nearer to them. The pin nets
+are left alone by every repair, and a repair that resizes a port cell is undone before legalization. Detailed routing
+starts with each pin net's recorded wiring laid as fixed, which the router keeps and routes around, once every
+recorded cell is checked to stand as recorded.
+
 11.3 Power grid
 ---------------
 
@@ -747,10 +757,16 @@ switch's last NAND (``u_core_nand``)     drives only a light load, an ``sg13g2_i
 scan input of ``u_core_nand``            a buffer of its own beside the NAND, because ``u_scan_nand`` also
                                          drives the control multiplexer 1.6 mm away, and its slow edge is
                                          taken as the core clock's late slew even with ``test_mode`` low
-clock gates of the core                  an ``sg13g2_inv_4`` beside the gate, then an ``sg13g2_inv_8`` among
-                                         every eight of its registers, so that the inverter pair gives back
-                                         part of the gate's slower rise
+clock gates of the core                  an ``sg13g2_inv_2`` beside the gate (an ``sg13g2_inv_4`` where the
+                                         tree builder's load estimate exceeds 0.120 pF), then an
+                                         ``sg13g2_inv_8`` among every eight of its registers
 =======================================  ==================================================================
+
+The clock gate's rise lags its fall by more the more it drives, and a weak first inverter rises slowly, which
+delays the gate's early falling edge. Behind an ``sg13g2_inv_4`` the gates added 34.6 ps on average and the worst sink
+read 42.8 ps (run 038); the ``sg13g2_inv_2`` halves the gate's load and gives back about 19 ps in the branch, which
+took the worst sink of the same layout to 26.0 ps (run 041). An ``sg13g2_inv_2`` on a branch of more than about
+0.12 pF overshoots and arrives late, so those few branches keep the ``sg13g2_inv_4``.
 
 A heavy trunk stage on the switch's last NAND made that NAND's fall lag its rise by 50 ps at the slow corner, which
 every register outside the clock gates took in full, and gave release 1.0 a shortest phase of 4.006 ns.
