@@ -42,7 +42,6 @@ foreach bterm [$block getBTerms] {
     if {![string match vid_* [$bterm getName]]} continue
     set buffer [[[$bterm getNet] getFirstOutput] getInst]
     set input  [$buffer findITerm A]
-    $buffer setDoNotTouch 0
     foreach stage {1 2 3} {
         set name  east_hold_[incr delays]
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
@@ -56,7 +55,6 @@ foreach bterm [$block getBTerms] {
         [$delay findITerm X] connect $net
         set input [$delay findITerm A]
     }
-    $buffer setDoNotTouch 1
 }
 global_connect
 
