@@ -219,8 +219,10 @@ H2    serious   The power check averaged the whole workload run, in which the   
                 and the drop was judged at the diluted activity.
 H3    serious   The pin placer chose each pin's slot from the SRAM outlines,    Pins are placed from a committed record of release 1.3's        ``make pin-check`` in CI, ``make
                 so a new placement moved pins, and the LEF's antenna figures    pins, and the antenna figures are held as bounds against        lef-pin-check`` in the hand-off, and their
-                follow the new route, so an equality check fails.               release 1.3's.                                                  fault targets (run 036); the bounds fail on
-                                                                                                                                                151 of 202 pins of release 1.4 (run 038)
+                follow the new route, so an equality check fails.               release 1.3's. Each pin net keeps release 1.3's cells, places   fault targets (run 036); the bounds failed on
+                                                                                and wiring, recorded from its rebuilt layout.                   151 of 202 pins of run 038, and hold on 202 of
+                                                                                                                                                202 in run 044; ``make pin-net-record``
+                                                                                                                                                (run 040)
 H4    serious   ``make ci`` ran the mutants through the ECO chain, whose        After the fold the bench, mutants, coverage, CI and the         ``make ci`` on the folding commit; the list of
                 patches no longer apply once the sources hold them, and a       host-port faults run on the block's own configuration, the      releases, section 1.1
                 sign-off from release 1.3's commit fails the locked             ECO chain leaves the default targets, and the list of

@@ -53,6 +53,11 @@ Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)
 037    04d7b34                    sign-off        +0.386    0          +0.074        0           0       1,036,683   ``037-fixed-layout.rst``
 038    e31abff (1.4, clean)       release         +0.373    0          +0.073        0           0       1,036,708   ``038-release.rst``
 039    run 037's layout, copies   pin routes      n/a       n/a        n/a           n/a         0       n/a         ``039-antenna-trials.rst``
+040    0cdb301 (1.3, rebuilt)     routed, record  n/a       n/a        n/a           n/a         n/a     n/a         ``040-release-13-pin-nets.rst``
+041    run 038's layout, copies   branch sizes    n/a       n/a        n/a           n/a         n/a     n/a         ``041-branch-sizing.rst``
+042    72b1ceb (working tree)     detailed route  -0.12     n/a        +0.11         0           76      n/a         ``042-pin-net-trial.rst``
+043    3c1e5c2 (clean)            detailed route  -0.06     -0.14      +0.10         0           0       n/a         ``043-release-stop.rst``
+044    254dad2 (clean)            sign-off fail   +0.314    0          +0.046        0           0       n/a         ``044-release-grid.rst``
 =====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =================================
 
 Area is the standard-cell area with buffers for synthesis, the design area with the SRAMs for placement, and the
