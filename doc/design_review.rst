@@ -215,7 +215,7 @@ H1    serious   The branch behind a clock gate (one inverter beside it, one     
 H2    serious   The power check averaged the whole workload run, in which the   The power check and the drop use a window over the sweep,       ``make power-window`` and its fault target;
                 sweep is about a tenth of the time, so 43.7 mW was not the      measured from the locked testbench's workload; release 1.3 is   release 1.3 measured with and without the
                 sweep's power, gating of registers that idle during host        measured again on it and the target is 85% of that figure.      window (run 033); goal on ``power_mw``
-                traffic could meet the target without saving sweep power,                                                                       (runs 036 and 038)
+                traffic could meet the target without saving sweep power,                                                                       (runs 036, 038, 045)
                 and the drop was judged at the diluted activity.
 H3    serious   The pin placer chose each pin's slot from the SRAM outlines,    Pins are placed from a committed record of release 1.3's        ``make pin-check`` in CI, ``make
                 so a new placement moved pins, and the LEF's antenna figures    pins, and the antenna figures are held as bounds against        lef-pin-check`` in the hand-off, and their

@@ -28,10 +28,10 @@ Release  Commit                       Release run     Content
                                                       spare cells; only Metal1 to Metal5 and Via1 to Via4 change
 1.3      0cdb301                      030             a stopped clock source no longer holds the host port, as a
                                                       second metal-only ECO on release 1.2's layout and spares
-1.4      e31abff                      038             new mask set with release 1.3's function: clock gating of
-                                                      4,018 more flops, power over the sweep 41.29 mW against
-                                                      63.42 mW; release 1.3's die and pins, but not its antenna
-                                                      figures
+1.4      31bfc06                      045             new mask set with release 1.3's function: clock gating of
+                                                      4,018 more flops, power over the sweep 41.04 mW against
+                                                      63.42 mW; release 1.3's die, pins and pin nets, within its
+                                                      antenna figures
 =======  ===========================  ==============  ===============================================================
 
 1.1 Building an earlier release
@@ -301,20 +301,26 @@ RELEASE_RUN=030``, for the next ECO. The base-layer digests equal release 1.1's.
 6.1 Build and sign-off
 ----------------------
 
-Release 1.4 is commit ``e31abff``. It is a new layout made by the flow from sources that hold release 1.3's function,
+Release 1.4 is commit ``31bfc06``. It is a new layout made by the flow from sources that hold release 1.3's function,
 with release 1.3's two ECO patches folded into ``rtl/`` and ``tb/`` and 283 more clock gates (specification section
-2.4). Run 038 built it on 2026-12-24 from a clean checkout with an empty build folder, with ``make signoff
+2.4). Its pin nets are release 1.3's, laid from the record of release 1.3's rebuilt layout (specification section
+11.2). Run 045 built it on 2026-12-24 from a clean checkout with an empty build folder, with ``make signoff
 SIGNOFF_FLAGS=--record`` and ``make handoff`` on 8 flow threads. The sign-off (version 1.6d) gave SIGNOFF PASS with
 29 checks, the lock and the power goal included, and wrote the release's figures to ``runs/signoff.csv``. Every
-project check after it passed. The hand-off wrote and checked every view, and its last check failed: the LEF's pins
-equal release 1.3's record, but 151 of its 202 pins exceed release 1.3's antenna figures (section 6.3). The kit's
-density rules on the release GDS leave only the chip's TM2.c open, as for release 1.3, and its extra rules passed on
-the same GDS. The record of the run is "Run 038: release 1.4".
+project check after it passed, and the hand-off wrote and checked every view, the comparison of the LEF's pins and
+antenna figures with release 1.3's record included. The kit's density rules on the release GDS leave only the chip's
+TM2.c open, as for release 1.3, and its extra rules passed on the same GDS. The record of the run is "Run 045:
+release 1.4".
+
+An earlier build of release 1.4, commit ``e31abff`` (run 038), was signed off, but the last hand-off check failed on it:
+151 of its 202 pins exceeded release 1.3's antenna figures. It is not a release. Runs 040 to 044 record the pin nets
+taken from release 1.3, the change of the clock-gate branch and two release runs that stopped (a pin net left
+unrouted after antenna repair, and supply pins left unconnected), each with its fix.
 
 6.2 Tools and kit
 -----------------
 
-``make release-versions`` read the same five versions as for release 1.1 (section 3.2) on the machine of run 038, an
+``make release-versions`` read the same five versions as for release 1.1 (section 3.2) on the machine of run 045, an
 AMD EPYC with 15 cores of the same kind as run 030's.
 
 6.3 Masks and pins against release 1.3
@@ -329,57 +335,55 @@ The shape counts of the changed layers are given in this table.
 =================  =======  ==============  ==============
 Layer              GDS      Shapes, 1.3     Shapes, 1.4
 =================  =======  ==============  ==============
-Activ.drawing      1/0           5,552,375       5,503,749
-Activ.filler       1/22              4,908           6,888
-GatPoly.drawing    5/0           3,890,689       3,860,067
-Cont.drawing       6/0          11,612,191      11,324,442
-Metal1.drawing     8/0           8,555,851       8,467,317
-Metal1.pin         8/2             954,722         905,875
-Metal1.filler      8/22             69,492          72,452
-Metal2.drawing     10/0          4,398,496       4,310,746
-Metal2.filler      10/22           186,879         189,677
-pSD.drawing        14/0          1,179,625       1,157,509
-Via1.drawing       19/0          3,121,537       3,095,431
-Via2.drawing       29/0          1,616,525       1,592,142
-Metal3.drawing     30/0          1,841,331       1,800,963
-Metal3.filler      30/22           145,859         145,588
-NWell.drawing      31/0            843,991         832,914
-Via3.drawing       49/0            832,990         833,362
-Metal4.drawing     50/0            183,314         185,291
-Metal4.filler      50/22           130,020         128,836
-Via4.drawing       66/0            207,354         208,124
-Metal5.drawing     67/0             39,058          40,199
-Metal5.filler      67/22           125,576         123,859
-Recog.diode        99/31               350             376
-prBoundary         189/4           223,162         212,103
+Activ.drawing      1/0           5,552,375       5,503,649
+Activ.filler       1/22              4,908           6,889
+GatPoly.drawing    5/0           3,890,689       3,860,104
+Cont.drawing       6/0          11,612,191      11,318,865
+Metal1.drawing     8/0           8,555,851       8,467,223
+Metal1.pin         8/2             954,722         905,638
+Metal1.filler      8/22             69,492          72,604
+Metal2.drawing     10/0          4,398,496       4,308,738
+Metal2.filler      10/22           186,879         188,983
+pSD.drawing        14/0          1,179,625       1,157,358
+Via1.drawing       19/0          3,121,537       3,095,374
+Via2.drawing       29/0          1,616,525       1,592,050
+Metal3.drawing     30/0          1,841,331       1,797,265
+Metal3.filler      30/22           145,859         145,327
+NWell.drawing      31/0            843,991         832,831
+Via3.drawing       49/0            832,990         832,691
+Metal4.drawing     50/0            183,314         183,227
+Metal4.filler      50/22           130,020         127,950
+Via4.drawing       66/0            207,354         207,850
+Metal5.drawing     67/0             39,058          39,585
+Metal5.filler      67/22           125,576         123,889
+Recog.diode        99/31               350             418
+prBoundary         189/4           223,162         212,020
 =================  =======  ==============  ==============
 
 The die, the core and all 202 signal pins (name, direction, layer and rectangle) equal release 1.3's record, in the
-placed database (``make pin-check``) and in the hand-off LEF (``make lef-pin-check``). The antenna figures are within
-release 1.3's on 51 pins only: on most others the pin's net carries more Metal2 or Metal3, 25 pins use Metal4 and 16
-Metal5 where release 1.3 used neither, 9 inputs have a smaller port cell and 6 pins less diffusion. Run 039 gives the
-trials of the port cells and pin routes that brought it to 102 of 202 on a copy of the layout.
+placed database (``make pin-check``) and in the hand-off LEF (``make lef-pin-check``). The antenna figures of all 202
+pins are within release 1.3's, because every pin net has release 1.3's cells and wiring.
 
-The digests of release 1.4's base layers were written from run 038's GDS by ``make release-record RELEASE=1.4
-RELEASE_RUN=038``, and those of every layer by ``make layer-record RELEASE=1.4 RELEASE_RUN=038``, for the next ECO.
+The digests of release 1.4's base layers were written from run 045's GDS by ``make release-record RELEASE=1.4
+RELEASE_RUN=045``, and those of every layer by ``make layer-record RELEASE=1.4 RELEASE_RUN=045``, for the next ECO.
 
 6.4 Power by part
 -----------------
 
 The sign-off's parts of the power over the sweep window, at the typical corner, are given in this table in mW, for
-release 1.3 on its own layout (run 033) and for release 1.4 (run 038).
+release 1.3 on its own layout (run 033) and for release 1.4 (run 045).
 
 ==============  ======================  ======================
-Part            Release 1.3 (run 033)   Release 1.4 (run 038)
+Part            Release 1.3 (run 033)   Release 1.4 (run 045)
 ==============  ======================  ======================
-clock           14.518                  10.590
-sequential      30.026                  13.482
-combinational   8.824                   7.170
+clock           14.518                  10.339
+sequential      30.026                  13.476
+combinational   8.824                   7.179
 macro           10.052                  10.048
-internal        45.594                  28.364
-switching       17.810                  12.911
+internal        45.594                  28.273
+switching       17.810                  12.755
 leakage         0.016                   0.015
-total           63.420                  41.289
+total           63.420                  41.042
 ==============  ======================  ======================
 
 .. include:: releases/1.4.digests

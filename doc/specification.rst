@@ -1200,20 +1200,20 @@ against the 43.69 mW of the whole run. The target of release 1.4 is at most 85% 
 globally routed database before a full run, from a zero-delay simulation of its netlist priced by ``report_power``;
 on release 1.3's placed database it came within 0.3% of the signed-off figure.
 
-Release 1.4's clock gates (section 2.4) take the power over the window to 41.29 mW, 65.1% of release 1.3's. The
+Release 1.4's clock gates (section 2.4) take the power over the window to 41.04 mW, 64.7% of release 1.3's. The
 sign-off's parts of both releases over the window are given in this table, in mW at the typical corner.
 
 ==============  ======================  ======================
-Part            Release 1.3 (run 033)   Release 1.4 (run 037)
+Part            Release 1.3 (run 033)   Release 1.4 (run 045)
 ==============  ======================  ======================
-clock           14.518                  10.591
-sequential      30.026                  13.483
-combinational   8.824                   7.168
+clock           14.518                  10.339
+sequential      30.026                  13.476
+combinational   8.824                   7.179
 macro           10.052                  10.048
-internal        45.594                  28.364
-switching       17.810                  12.911
+internal        45.594                  28.273
+switching       17.810                  12.755
 leakage         0.016                   0.015
-total           63.420                  41.289
+total           63.420                  41.042
 ==============  ======================  ======================
 
 The flops' internal power at their clock pins, nearly all of release 1.3's sequential part, falls to less than half,

@@ -58,6 +58,7 @@ Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)
 042    72b1ceb (working tree)     detailed route  -0.12     n/a        +0.11         0           76      n/a         ``042-pin-net-trial.rst``
 043    3c1e5c2 (clean)            detailed route  -0.06     -0.14      +0.10         0           0       n/a         ``043-release-stop.rst``
 044    254dad2 (clean)            sign-off fail   +0.314    0          +0.046        0           0       n/a         ``044-release-grid.rst``
+045    31bfc06 (1.4, clean)       release         +0.386    0          +0.045        0           0       1,035,503   ``045-release.rst``
 =====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =================================
 
 Area is the standard-cell area with buffers for synthesis, the design area with the SRAMs for placement, and the

@@ -7,7 +7,7 @@ host port. It is one flat hardened block, `mannar_dif`, on IHP SG13G2, timed at 
 
 ![Floorplan of mannar_dif: SRAMs at the west, north and east edges, pin groups by edge, spare-cell groups over the standard-cell density](doc/figures/layout.png)
 
-Floorplan of the final layout of release 1.4 (run 038, commit e31abff, die 2464.56 x 1232.28 um): the eight SRAMs
+Floorplan of the final layout of release 1.4 (run 045, commit 31bfc06, die 2464.56 x 1232.28 um): the eight SRAMs
 with their instance names and signal-pin edges, the signal pins by edge and port group, the 83 spare-cell groups, and
 the standard-cell density as a tone; routing and fill are left out. [doc/figures/layout_density.png](doc/figures/layout_density.png)
 shows placement and routing density. Both are drawn by `make picture` from the final database.
@@ -20,51 +20,50 @@ and the mask layers that changed.
 
 | Release | Commit | Release run | Content |
 |---|---|---|---|
-| 1.4 | e31abff | 038 | new mask set with release 1.3's function: 283 more clock gates put 6,066 of the core's flops behind gates, power over the sweep 41.29 mW against 63.42 mW; same die and pins as release 1.3, but the LEF's antenna figures exceed release 1.3's on 151 pins |
+| 1.4 | 31bfc06 | 045 | new mask set with release 1.3's function: 283 more clock gates put 6,066 of the core's flops behind gates, power over the sweep 41.04 mW against 63.42 mW; release 1.3's die, pins and pin nets, with the LEF's antenna figures within release 1.3's on all 202 pins |
 | 1.3 | 0cdb301 | 030 | a core access while a clock switch has not settled ends with SLVERR at once, so a stopped source no longer holds the host port; second metal-only ECO, on release 1.2's layout and spares |
 | 1.2 | 23d80b6 | 024 | switch-done interrupt (`CLK_STATUS[2]` SWITCH_DONE, `CLK_SEL[1]` SWITCH_IE, a new `irq` term) as a metal-only ECO on release 1.1's spare cells; only Metal1 to Metal5 and Via1 to Via4 change |
 | 1.1 | d84d57f | 020 | spare cells, ECO stage that routes only the changed nets, fill, LEF antenna figures, clock distortion at its cause, a placement order that no longer follows memory addresses; RTL unchanged |
 | 1.0 | 946d944 | 017 | first signed-off layout and hand-off views |
 
-Release 1.4 is commit e31abff. Its release run (run 038) built it from a clean checkout with an empty build folder,
-and `make signoff` gave SIGNOFF PASS with lock, goals and `--record`, and every own check after it passed. `make
-handoff` wrote and checked every view, but its last check fails: the LEF's pins equal release 1.3's, while the
-antenna figures of 151 of the 202 pins exceed release 1.3's, which the release must hold as bounds. Release 1.4 is
-therefore signed off but not yet the drop-in replacement that it is meant to be. A chip that takes it must check
-antennas with its own LEF (integration notes, section 2.3). Hold, insertion and phase have less margin than in
-release 1.3, and the clock-distortion budget is exceeded by 2.8 ps, as the table below gives.
+Release 1.4 is commit 31bfc06. Its release run (run 045) built it from a clean checkout with an empty build folder,
+and `make signoff` gave SIGNOFF PASS with lock, goals and `--record`, every own check after it passed, and `make
+handoff` wrote and checked every view, the LEF's pins and antenna figures against release 1.3's record included
+(202 of 202 within the bounds). An earlier build of release 1.4 at e31abff (run 038) was signed off but failed that
+last hand-off check, and is replaced by this one. Hold, insertion and skew have less margin than in release 1.3,
+as the table below gives.
 
 ## Targets and results
 
 Each figure names the run that gave it; runs are recorded in [runs/](runs/README.rst). Release 1.3's column is its
-signed-off release run (030) unless the row says otherwise, and release 1.4's is its release run (038).
+signed-off release run (030) unless the row says otherwise, and release 1.4's is its release run (045).
 
-| Target | Limit | Release 1.3 | Release 1.4, run 038 | State |
+| Target | Limit | Release 1.3 | Release 1.4, run 045 | State |
 |---|---|---|---|---|
-| Power over the sweep window, typical | at most 85% of release 1.3's 63.42 mW, 53.907 mW | 63.42 mW (run 033; 43.69 mW over the whole run) | 41.29 mW, 65.1% of release 1.3's | met |
-| Logic cell area | not above release 1.3's | 1,135,265 um2 of cells, 74,807 cells at routing | 1,036,708 um2, 65,507 cells | met |
-| Hold cells in the final layout | fewer than release 1.3's | 4,554 (3,713 on scan shift paths) | 953 (404 gated capture, 336 SRAM inputs, 99 ungated capture, 81 east delay, 33 scan) | met |
-| Setup, every mode and corner | 0 ns | +0.254 ns (cellular, slow) | +0.373 / +0.643 / +2.071 ns (cellular / general / shift, slow) | met |
-| Hold, every mode and corner | 0 ns | +0.093 ns (shift, fast); +0.116 ns functional | +0.073 ns (shift, fast); +0.096 ns functional | met, 20 ps less margin |
-| Skew at core sinks, spare flops included | 0.6 ns | 0.520 ns (7,455 sinks) | 0.505 ns (7,475 sinks) | met |
-| Insertion delay from clk_a / clk_b | 2.7 ns, within 0.3 ns | 2.175 / 2.178 ns | 2.267 / 2.276 ns, within 0.008 ns | met, 0.1 ns less margin |
-| Shortest core-clock phase, static timing | 4.0 ns | 4.043 / 4.051 / 4.058 ns | 4.026 / 4.034 / 4.050 ns (slow / typ / fast) | met, 17 ps less margin |
-| Duty-cycle distortion, worst, slow | 40 ps budget | 26.3 / 32.9 ps (clk_a / clk_b) | **42.8** / 36.9 ps | **budget exceeded** |
-| Setup with the fill grounded, slow, both functional modes | 0 ns | +0.077 ns, cellular only (run 020) | +0.071 / +0.293 ns (cellular / general) | met |
+| Power over the sweep window, typical | at most 85% of release 1.3's 63.42 mW, 53.907 mW | 63.42 mW (run 033; 43.69 mW over the whole run) | 41.04 mW, 64.7% of release 1.3's | met |
+| Logic cell area | not above release 1.3's | 1,135,265 um2 of cells, 74,807 cells at routing | 1,035,503 um2, 65,490 cells | met |
+| Hold cells in the final layout | fewer than release 1.3's | 4,554 (3,713 on scan shift paths) | 946 (438 gated capture, 329 SRAM inputs, 63 ungated capture, 81 east delay, 35 scan) | met |
+| Setup, every mode and corner | 0 ns | +0.254 ns (cellular, slow) | +0.386 / +0.771 / +2.168 ns (cellular / general / shift, slow) | met |
+| Hold, every mode and corner | 0 ns | +0.093 ns (shift, fast); +0.116 ns functional | +0.045 ns (every mode, fast) | met, **48 ps less margin** |
+| Skew at core sinks, spare flops included | 0.6 ns | 0.520 ns (7,455 sinks) | 0.554 ns (7,475 sinks) | met, **34 ps less margin** |
+| Insertion delay from clk_a / clk_b | 2.7 ns, within 0.3 ns | 2.175 / 2.178 ns | 2.290 / 2.293 ns, within 0.003 ns | met, **0.115 ns less margin** |
+| Shortest core-clock phase, static timing | 4.0 ns | 4.043 / 4.051 / 4.058 ns | 4.043 / 4.048 / 4.057 ns (slow / typ / fast) | met, equal at slow, 3 ps less at typical |
+| Duty-cycle distortion, worst, slow | 40 ps budget | 26.3 / 32.9 ps (clk_a / clk_b) | 26.4 / 25.0 ps | met |
+| Setup with the fill grounded, slow, both functional modes | 0 ns | +0.077 ns, cellular only (run 020) | +0.047 / +0.477 ns (cellular / general) | met |
 | Pins and outline | release 1.3's record | the record (run 030) | 202 of 202 pins equal in the placed database and the LEF, die and core equal | met |
-| Antenna figures in the LEF | bounds of release 1.3's | the record | **51 of 202 pins within the bounds** | **missed** |
+| Antenna figures in the LEF | bounds of release 1.3's | the record | 202 of 202 pins within the bounds | met |
 | Throughput and latency at the widest RBW | 4.0 cycles a sample, 22 edges | 4.000, 21 | 4.000, 21 | met |
 | Clock-switch test | 20 switches, under 50,000 cycles, phase 4.0 ns | 21,907 cycles, 4.069 ns | 21,907 cycles, 4.069 ns on the RTL and both netlists ([results](doc/switch_test.rst)) | met |
 | Core access while a switch is unsettled | SLVERR at once | 13 of 13 hand-made faults caught | 13 of 13 (`make host-port-faults`) | met |
 | Slew, capacitance, fanout; routing; antennas; parasitics; DRC | clean | clean | clean | met |
 | Equivalence, structure, placement, grid, LVS | clean | clean | clean | met |
-| Final netlist against the RTL (sign-off `rtl`) | equal | equal | equal; 2 of 24,403 points rest on random cycles | met |
+| Final netlist against the RTL (sign-off `rtl`) | equal | equal | equal; 4 of 24,403 points rest on random cycles | met |
 | Scan chains | 7 balanced within 10%, 1 control | 1,039-1,040 flops, 181 | 1,025 flops each, 183; shift simulation 8 of 8 after the second stitch | met |
 | Four-state outputs after reset | no X | 5 port groups clean | 5 of 5 | met |
 | Coverage | 90% lines and branches | 99.09% / 98.61% | 99.12% / 98.61% | met |
 | Mutants | 85% (70% control) | 96.7% / 85% | 100% / 80% (30 of 30, 16 of 20) | met |
-| Static IR drop | 2% per rail | 0.044% over the window (run 033) | 0.048% over the window | met |
-| Density and the kit's extra rules | clean | every density rule but the chip's TM2.c (run 032); extra rules clean (run 031) | the same: TM2.c open, extra rules clean (run 038's GDS) | met but TM2.c, the chip's |
+| Static IR drop | 2% per rail | 0.044% over the window (run 033) | 0.044% over the window | met |
+| Density and the kit's extra rules | clean | every density rule but the chip's TM2.c (run 032); extra rules clean (run 031) | the same: TM2.c open, extra rules clean (run 045's GDS) | met but TM2.c, the chip's |
 
 The first plan estimated about 32,000 logic cells. The frozen design has 57,300, because `LANES` = 2 is needed for eight
 taps at four core cycles a sample (one lane gives only four), and because the channel-power result file of two banks
@@ -82,27 +81,27 @@ RTL's state encoding (the sign-off's `rtl` check had failed on a recoded state m
 gates six levels above the leaves, each moved among its registers, which took skew from 0.634 to 0.505 ns. The Activ
 fill gained smaller squares, since release 1.4's smaller cell area left Activ density at 34.91% against 35%.
 
+Runs 040 to 045 then closed the two items that run 038 had left open. Release 1.3's layout was rebuilt from its
+commit and each of its 202 pin nets recorded with its cells and wiring (`doc/releases/1.3.pinnets`, `make
+pin-net-record`, run 040); the flow places release 1.3's port cells and lays that wiring as fixed, so the LEF's
+antenna figures are within release 1.3's on every pin (specification section 11.2). An `sg13g2_inv_2` beside each
+clock gate, found on copies of run 038's layout (run 041), took the worst distortion from 42.8 to 26.4 ps.
+
 Open for release 1.4, each with its figure and cause:
 
-- **Antenna figures of the LEF against release 1.3's bounds: 51 of 202 pins within (run 038).** Each pin's net is
-  routed afresh, and the router takes other tracks and layers than release 1.3's route did; 9 inputs also have a
-  smaller port cell and 6 pins less diffusion. Trials on copies of the routed database (run 039) moved and sized the
-  port cells and narrowed the pin nets' guides, and reached 102 and 100 of 202 with no routing violation, but cost
-  hold where the clock port buffers moved. The remaining misses need release 1.3's split of each pin run between
-  layers, which only its rebuilt layout gives. `make handoff` runs this comparison last and fails on it.
-- **Clock distortion 42.8 ps against the 40 ps budget** (slow, `clk_a`), at `u_cpower.g_bank[1].g_row[38]`. Each
-  `sg13g2_slgcp_1` adds 32 to 39 ps itself (34.6 ps on average over the 411 gates of run 038's routed layout, with
-  input edges from 50 to 82 ps and every size of driving stage), so the tree ahead of a gate and the branch behind it
-  may add only about 5 ps together; at this gate they add 4.2 and 1.6 ps. The phase target holds (4.026 ns against
-  4.0 ns). Stronger stages ahead of the gates did not help in a trial tree (36.5 against 31.4 ps at placement
-  parasitics). Sizing the branch behind each gate to give back part of its slower rise is the remaining lever, not yet
-  tried.
-- **Less margin than release 1.3** on hold (20 ps), insertion (0.1 ns, the deeper tree) and phase (17 ps), each still
-  within its limit. Skew has more margin (0.505 against 0.520 ns).
+- **Less margin than release 1.3 on hold, insertion and skew**, each still within its limit (run 045). Hold is
+  +0.045 ns against +0.093 ns, at `u_fir.u_hist0`'s data input at the fast corner, in every mode. The flow read
+  +0.065 ns there and found no ECO round needed, since its trigger is a flow hold slack under 0.05 ns, while the
+  sign-off's extraction at the fast corner reads about 20 ps less; run 038 had happened to take a round. Insertion
+  (2.290 against 2.175 ns) and skew (0.554 against 0.520 ns) follow the deeper tree of the gated branches, whose
+  latest sinks are behind the gates. Raising the ECO's hold trigger is the change to try next for hold; it was not made, because each
+  change of the flow needs a new release run.
+- The phase is equal to release 1.3's at the slow corner (4.043 ns), and 3 ps and 1 ps shorter at the typical and
+  fast corners (4.048 and 4.057 ns).
 - **A gate mutant survives**: `~in_sweep` stuck at 0 in `channel_power`'s `sweep_opening` holds the measured and
   order-error gates closed at a sweep start, and the locked testbench misses the same fault in release 1.3's RTL. It
   stays listed in `signoff/pending` until a release may change the testbench.
-- SRAM enables and the folded squarer of `mag_squared` were not taken up; the SRAMs draw 10.05 mW of the 41.29 mW.
+- SRAM enables and the folded squarer of `mag_squared` were not taken up; the SRAMs draw 10.05 mW of the 41.04 mW.
 
 Open from earlier releases, each with its figure and cause:
 
@@ -129,8 +128,8 @@ Open from earlier releases, each with its figure and cause:
 - The spare-diode case (run 027) and release 1.3's own route each used one diode; a net in violation far from every
   free diode, and two diodes in one session after the fix of run 028, have not occurred.
 - Fill is in the GDS only, and the sign-off extracts the database, so the signed-off timing leaves it out. Measured
-  as grounded wires, the pessimistic bound, it takes release 1.4's worst setup slack at the slow corner from +0.373 to
-  +0.071 ns in the cellular mode and from +0.643 to +0.293 ns in the general mode (run 038, `make fill-rc`,
+  as grounded wires, the pessimistic bound, it takes release 1.4's worst setup slack at the slow corner from +0.386 to
+  +0.047 ns in the cellular mode and from +0.771 to +0.477 ns in the general mode (run 045, `make fill-rc`,
   specification section 11.6). The chip team should extract the filled layout before tape-out.
 - Release 1.1 was rebuilt on a machine of the same kind as run 020's (AMD EPYC, 15 cores, run 023), so no second kind
   of machine has confirmed the placement order fix.
@@ -141,7 +140,7 @@ Open from earlier releases, each with its figure and cause:
   machine's.
 - The static drop holds for TopMetal2 rows 300 um apart (specification section 11.3); a coarser chip grid needs the
   analysis again at the top.
-- Power (63.42 mW for release 1.3 over the sweep window, 41.29 mW for release 1.4) leaves out glitches, because its
+- Power (63.42 mW for release 1.3 over the sweep window, 41.04 mW for release 1.4) leaves out glitches, because its
   activity comes from a simulation without cell delays.
 - Capture in test mode is not a sign-off mode; the integration notes (section 6) say what the chip's test constraints
   must cover.
@@ -159,7 +158,7 @@ cells (12,300 um2), from a trial synthesis of the unit alone.
 | File | Content | Check |
 |---|---|---|
 | `mannar_dif.gds` | layout with its fill | sign-off DRC and LVS, density in its own configuration |
-| `mannar_dif.lef` | abstract, obstructions with the pins cut out, antenna figures on every signal pin | `scripts/handoff/check_lef.tcl`; `scripts/pins/lef_pins.py` against release 1.3's pins and antenna figures, which fails on the antenna bounds of 151 pins (run 038) |
+| `mannar_dif.lef` | abstract, obstructions with the pins cut out, antenna figures on every signal pin | `scripts/handoff/check_lef.tcl`; `scripts/pins/lef_pins.py` against release 1.3's pins and antenna figures, 202 of 202 within the bounds (run 045) |
 | `mannar_dif.v` | final netlist, spares included | sign-off equivalence and gate simulation |
 | `mannar_dif_{slow,typ,fast}.spef` | parasitics for each RC corner, without the fill | typ equals the sign-off's extraction |
 | `mannar_dif_{cellular,general,shift}.sdc` | stand-alone constraints of each mode | `scripts/handoff/check_sdc.tcl`, read back in a fresh timer |
@@ -221,7 +220,7 @@ own `--out`, run the kit's density and extra rules once on a release's layout. `
 power-parts` measure release 1.3's layout over the window and take the power apart, and `make power-estimate
 POWER_DB=...` gives the windowed power of a placed database. `make host-port-faults` runs the 13 hand-made faults of
 the host port's settle term through the bench. `make release-versions`, `make release-record` and `make layer-record`
-fill the list of releases, `make pin-record` wrote release 1.3's pin record. `make switch-report SWITCH_RUN=NNN`
+fill the list of releases, `make pin-record` wrote release 1.3's pin record and `make pin-net-record` its pin nets. `make switch-report SWITCH_RUN=NNN`
 writes the switch test results from a sign-off run's logs, `make unit-size` the size table, and `make picture` the
 layout pictures. The ECO chains of releases 1.2 and 1.3 (`make eco-layout`, `eco-source`, `eco-diode-case`) build
 from those releases' commits only. The project's own checks are each seen to fail on bad inputs: `make
