@@ -95,11 +95,12 @@ Port                Dir   Bits   Description
 
 The slave handles one transaction at a time. A write needs both the address and the data phase, and both ready signals
 rise together in the cycle the write is taken. When a write and a read are presented together, the write is served
-first. A write whose ``s_axil_wstrb`` is not all ones is answered with SLVERR and changes nothing. An address that no
-register or window decodes is answered with SLVERR, and a read of it returns 0. A write to a read-only register is
-answered with OKAY and changes nothing. Every register is 32 bits wide at a
-word address, and address bits [1:0] are ignored. From release 1.3 on, an access to a core register while a clock
-switch has not settled is answered with SLVERR at once and has no effect (section 4.2).
+first. A write whose ``s_axil_wstrb`` is not all ones is answered with SLVERR and changes nothing. An access to an
+address that no register or window decodes, or to an unused offset of the control and status window, is answered with
+SLVERR, and a read of it returns 0. A write to a read-only register is answered with OKAY and changes nothing. A write
+to the trace window is answered with SLVERR and changes nothing. Every register is 32 bits wide at a word address, and
+address bits [1:0] are ignored. From release 1.3 on, an access to a core register while a clock switch has not settled
+is answered with SLVERR at once and has no effect (section 4.2).
 
 3. Address map
 ==============
@@ -147,7 +148,9 @@ Offset      Name                  Access  Reset        Fields
 ==========  ====================  ======  ===========  ===================================================================================================
 
 ``RBW``, ``VBW``, ``SETTLE``, ``DETECT`` and ``CPOWER`` are the shadow settings of section 6.2 of the specification. A read
-returns the shadow value. ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its ``IRQ_ENABLE`` bit,
+returns the shadow value as written, so a ``CPS`` outside 4 to 128 reads back unclamped. The clamp of section 5.2 of the
+specification applies only where the core uses the value, in the filter and in the spacing check of the west input.
+``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its ``IRQ_ENABLE`` bit,
 or, from release 1.2 on, while SWITCH_DONE and SWITCH_IE are both set. The core term reaches the port through a
 synchronizer and a register of the control domain, so ``irq`` follows a change of ``IRQ_STATUS`` after three to four
 ``clk_ctrl`` edges. The switch term enters the same register, so ``irq`` follows SWITCH_DONE and SWITCH_IE one
@@ -260,6 +263,7 @@ Host reads a trace point while no update runs       The low-word read takes both
 High-word read after a low-word read of that point  Returns the held high word and releases the hold, so the two words
                                                     belong to one stored value. The point is never read torn.
 High-word read of another point, or with no hold    Reads the high word from the SRAM.
+Clearing pass or core reset after a low-word read   Drops the hold, so a high-word read after it reads the SRAM.
 Host read meets an update of the same point         An update is in progress from its read edge to its write edge. A read
                                                     that arrives then waits and is served after the write, so it returns
                                                     the updated value. A read served before the update's read edge

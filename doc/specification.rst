@@ -306,7 +306,8 @@ set. Its markers are merged into the output in progress, which is the output of 
 ``sweep_last`` is ORed into it, and ``bucket_last`` adds one to its bucket-end count, which saturates at 255. An output
 carries this count down the pipeline, so that no bucket end is lost (section 6.3). The first beat of a sweep that starts
 after the sequencer was idle is never an overrun. Such a beat is ignored and sets ``IRQ_STATUS.LATE`` when it comes
-sooner than C cycles after the previous sample, because it would meet that sample in the filter. When sweeps run back to back, a beat that arrives sooner than C cycles
+sooner than C cycles after the previous sample, with C of that sample's sweep, because it would meet that sample in
+the filter. When sweeps run back to back, a beat that arrives sooner than C cycles
 after the previous sweep's last sample is an overrun of that sample, and its markers are merged into the previous
 sweep's last output. When no further sweep is armed, beats after a sweep's last sample are ignored and not counted.
 
@@ -470,7 +471,9 @@ Mode                Update of each of peak, sample and rms
 ==================  ===============================================================================
 
 The clearing pass writes zero to every word of the four banks, 512 cycles in all. It runs after every core reset and
-when the host writes ``CTRL.CLEAR``.
+when the host writes ``CTRL.CLEAR``. A ``CLEAR`` written while a sweep is active waits until no sweep is active and then
+clears every point, that sweep's too. ``STATUS.CLEARING`` reads 1 from the write, and no sweep starts until the pass
+ends. A ``CLEAR`` written while the pass runs does not restart it, and one more pass follows when it ends.
 
 7. Channel power
 ================
@@ -507,9 +510,10 @@ b >= STOP the entry is complete:
 
     result = min(max(D(acc) + BWCORR, 0), 65535)                        (D from the 64-bit log_convert)
 
-and the next entry of the list is loaded before the next bin arrives. A bin that passes STOP because points were
-skipped completes the entry without being added to it or to the next entry. At the end of the sweep, an entry that has
-begun completes with what it has, and an entry that never began is not measured.
+and the next entry of the list is loaded before the next bin arrives. The next entry is also loaded when the sweep's
+last bin completes an entry (b >= STOP), so a broken entry right after it sets ``IRQ_STATUS.TABLE_ERR``. A bin that
+passes STOP because points were skipped completes the entry without being added to it or to the next entry. At the end
+of the sweep, an entry that has begun completes with what it has, and an entry that never began is not measured.
 
 Results are kept in a 64 x 16 result file with two banks, one for each settings bank, so that the verdicts of one sweep
 can still be formed while the next sweep fills the other bank.
