@@ -141,7 +141,7 @@ Offset      Name                  Access  Reset        Fields
 0x30        ``CPOWER``            RW      0            [0] ENABLE
 0x40        ``SWEEP_COUNT``       RO      0            [15:0] completed sweeps, wraps
 0x44        ``OVERRUN_COUNT`` RO          0            [15:0] overrun beats, saturating
-0x48        ``POINT_COUNT``       RO      0            [10:0] points of the last completed sweep (last index + 1, saturating at 2047)
+0x48        ``POINT_COUNT``       RO      0            [10:0] points of the sweep that completed last (last index + 1, saturating at 2047), taken at its completion
 0x50        ``ACLR_FAIL``         RO      0            [i] verdict of entry i, 1 = fail
 0x54        ``MASK_FAIL``         RO      0            [i] verdict of entry 32 + i, 1 = fail
 0x80-0xFC   ``RESULT``            RO      0            word w: [15:0] result of entry 2w, [31:16] result of entry 2w + 1

@@ -252,10 +252,17 @@ clearing pass (section 6.4), which marks every trace point empty, and no sweep s
 
 A host access that is in flight in the bridge when ``rst_core_n`` falls is answered with SLVERR. A write in flight may
 or may not have taken effect, and a setting it changed is reset anyway. The control side sees the core reset through a
-reset synchronizer of its own clock, so core-side accesses are answered with SLVERR from the first ``clk_ctrl`` edge at
-which ``rst_core_n`` is seen low until the second ``clk_ctrl`` edge after it rises. An access in the first cycle after
-that is served normally. Because the core side of the bridge holds every request as a level, a request that reaches the
-core before the core's own synchronizer has released it waits and is then served.
+reset synchronizer of its own clock followed by a two-stage synchronizer, so that every control flop takes its
+assertion at the same edge, and a pulse shorter than a ``clk_ctrl`` period is held until it is seen. Core-side
+accesses are answered with SLVERR from the third ``clk_ctrl`` edge after ``rst_core_n`` falls (the fourth, when the
+fall comes within an edge's setup time) until the fourth ``clk_ctrl`` edge after it rises. An access in the first
+cycle after that is served normally. An access waiting in the bridge is ended with SLVERR at the first of those edges,
+and one that reaches the bridge while the control side sees the reset is ended with SLVERR at once, without a request
+to the core. The core side takes a request only after it has seen the request level low since its own reset, so a
+request raised before or during a core reset is never performed after it.
+
+The answer that the core side holds for the control side has no reset, so a core reset never changes it while the
+control side takes it.
 
 Every flop that drives an SRAM input (enable, write enable, address, data and bit mask) has no asynchronous reset. Its
 enable and write enable are cleared by a reset whose assertion and release are both synchronized to the core clock, and
@@ -268,9 +275,10 @@ and a write that was in progress is completed, at most once more, with the same 
 While the control domain is in reset, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low and
 ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are low. A transaction in progress is dropped without a response. The
 core keeps running: a sweep in progress continues, a core access already taken by the core side completes there, and
-its acknowledge is discarded. ``CLK_SEL`` keeps its value, so the core clock does not move under a stream that the
-downconverter launches on the selected clock. The ready signals are registered, so the slave accepts an address at the second
-rising edge of ``clk_ctrl`` after its reset synchronizer has released.
+its acknowledge is discarded. The request that the bridge holds for the core side has no reset, so the core side takes
+either the whole access that the host made or none. ``CLK_SEL`` keeps its value, so the core clock does not move under
+a stream that the downconverter launches on the selected clock. The ready signals are registered, so the slave accepts
+an address at the second rising edge of ``clk_ctrl`` after its reset synchronizer has released.
 
 3.3 Both resets
 ---------------
@@ -307,9 +315,12 @@ set. Its markers are merged into the output in progress, which is the output of 
 carries this count down the pipeline, so that no bucket end is lost (section 6.3). The first beat of a sweep that starts
 after the sequencer was idle is never an overrun. Such a beat is ignored and sets ``IRQ_STATUS.LATE`` when it comes
 sooner than C cycles after the previous sample, with C of that sample's sweep, because it would meet that sample in
-the filter. When sweeps run back to back, a beat that arrives sooner than C cycles
-after the previous sweep's last sample is an overrun of that sample, and its markers are merged into the previous
-sweep's last output. When no further sweep is armed, beats after a sweep's last sample are ignored and not counted.
+the filter. Sweeps run back to back while a further sweep stays armed from the previous sweep's last sample, also
+while its start waits for a settings bank or for the clearing pass (section 6.1). A beat that then arrives sooner than
+C cycles after the previous sweep's last sample is an overrun of that sample, and its markers are merged into the
+previous sweep's last output. A ``CTRL`` write that clears ``ENABLE`` after that sample ends the back-to-back run, also
+when the same write sets ``SINGLE``, and the next sweep then starts as after idle. When no further sweep is armed,
+beats after a sweep's last sample are ignored and not counted.
 
 Accepted samples of a sweep are numbered n = 0, 1, 2, ... from the sweep's first sample.
 
@@ -395,8 +406,9 @@ Beats leave in the order of their samples.
 A sweep starts with the first accepted beat after it is armed, and ends with the sample that carries ``sweep_last``
 (also a merged one). ``CTRL.ENABLE`` arms sweeps continuously: while it is 1, each sweep is followed by the next, which
 starts with the next beat. Writing 1 to ``CTRL.SINGLE`` arms exactly one sweep. A sweep does not start while the trace
-clearing pass runs, or while the settings bank that it would use still serves the sweep before last (section 6.2); beats
-are then ignored and ``IRQ_STATUS.LATE`` is set.
+clearing pass runs, or while the settings bank that it would use still serves the sweep before last (section 6.2). Beats
+are then ignored and ``IRQ_STATUS.LATE`` is set, except for a beat that is an overrun of the previous sweep's last
+sample (section 5.1).
 
 A sweep is active from its first sample until its last result is complete: the last trace point written, and the
 channel-power verdict pass finished when channel power is enabled. ``IRQ_STATUS.SWEEP_DONE`` is then set and

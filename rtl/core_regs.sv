@@ -44,8 +44,8 @@ module core_regs
   input  logic        ev_table_err,
 
   // Results
-  input  logic        point_count_valid,
-  input  logic [10:0] point_count,
+  input  logic        sweep_done_bank,
+  input  logic [10:0] point_count [2],
   input  logic [31:0] aclr_fail,
   input  logic [31:0] mask_fail,
   output logic        irq_level
@@ -288,7 +288,6 @@ module core_regs
   logic        overrun_load;
   logic        sweep_count_clock;
   logic        overrun_count_clock;
-  logic        point_count_clock;
 
   clock_gate u_sweep_count_gate (
     .clk     (clk),
@@ -316,13 +315,6 @@ module core_regs
     .gclk    (overrun_count_clock)
   );
 
-  clock_gate u_point_count_gate (
-    .clk     (clk),
-    .enable  (point_count_valid),
-    .scan_en (scan_en),
-    .gclk    (point_count_clock)
-  );
-
   always_ff @(posedge sweep_count_clock or negedge rst_n) begin
     if (!rst_n) begin
       sweep_count <= '0;
@@ -339,11 +331,12 @@ module core_regs
     end
   end
 
-  always_ff @(posedge point_count_clock or negedge rst_n) begin
+  // The count of the sweep that completed last, whose bank the sequencer gives
+  always_ff @(posedge sweep_count_clock or negedge rst_n) begin
     if (!rst_n) begin
       last_point_count <= '0;
     end else begin
-      last_point_count <= point_count;
+      last_point_count <= point_count[sweep_done_bank];
     end
   end
 

@@ -83,8 +83,7 @@ module host_bridge (
   // Window decode of the request, taken with it on this side, so that the core
   // side's access registers take it straight across the crossing, as they take
   // the address. The core's requests, which enable clock gates in the targets,
-  // are then a few gates from those registers. The reset value decodes
-  // address 0.
+  // are then a few gates from those registers.
   logic [4:0] window_decode;
 
   assign window_decode[0] = (ctl_addr[13:6] == 8'h00) & ~ctl_addr[5];
@@ -93,14 +92,10 @@ module host_bridge (
   assign window_decode[3] = (ctl_addr[13:7] == 7'b0010000);
   assign window_decode[4] = (ctl_addr[13:11] == 3'b100) & ~ctl_write;
 
-  // Held request
-  always_ff @(posedge clk_ctrl or negedge ctrl_rst_n) begin
-    if (!ctrl_rst_n) begin
-      held_write  <= 1'b0;
-      held_addr   <= '0;
-      held_wdata  <= '0;
-      held_window <= 5'b00001;
-    end else if (ctl_req) begin
+  // Held request. It has no reset, because the core side can be taking it when the
+  // control reset falls; request_level, which qualifies it, keeps its reset.
+  always_ff @(posedge clk_ctrl) begin
+    if (ctl_req) begin
       held_write  <= ctl_write;
       held_addr   <= ctl_addr;
       held_wdata  <= ctl_wdata;
@@ -124,7 +119,13 @@ module host_bridge (
       end
 
       if (!request_level) begin
-        if (pending && !ack_seen) begin
+        if (pending && !ctrl_core_rst_n) begin
+          // The core is in reset, so the access ends at once and never reaches it
+          pending   <= 1'b0;
+          ctl_done  <= 1'b1;
+          ctl_rdata <= '0;
+          ctl_err   <= 1'b1;
+        end else if (pending && !ack_seen) begin
           request_level <= 1'b1;
           pending       <= 1'b0;
         end
@@ -156,19 +157,34 @@ module host_bridge (
 
   core_state_t core_state;
   logic        request_seen;
+  logic        request_stale;
+  logic        request_new;
   logic        abandoned;
   logic        access_write;
   logic [13:0] access_addr;
   logic [31:0] access_wdata;
 
+  // A request raised before or during a core reset is stale: the control side ends it
+  // with SLVERR. The synchronizer resets to 1, and a request is taken only after the
+  // level has been seen low since the reset.
   sync_2ff #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_request_sync (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .d     (request_level),
     .q     (request_seen)
   );
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_stale <= 1'b1;
+    end else if (!request_seen) begin
+      request_stale <= 1'b0;
+    end
+  end
+
+  assign request_new = request_seen & ~request_stale;
 
   // Windows of the access, decoded on the control side
   logic to_regs;
@@ -253,7 +269,7 @@ module host_bridge (
   logic [ACCESS_BITS-1:0] access_next;
   logic [ACCESS_BITS-1:0] access_value;
 
-  assign access_load = (core_state == CORE_IDLE) & request_seen;
+  assign access_load = (core_state == CORE_IDLE) & request_new;
   assign access_next = {held_window, held_write, held_addr, held_wdata};
 
   for (genvar s = 0; s < ACCESS_BITS / ACCESS_SLICE; s++) begin : g_access
@@ -302,21 +318,16 @@ module host_bridge (
     );
   end
 
-  // The halves are written apart to keep the register's name, which the crossing list gives
-  always_ff @(posedge answer_clock[0] or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      answer_rdata[15:0] <= '0;
-    end else begin
-      answer_rdata[15:0] <= answer_refused ? 16'd0 : target_rdata[15:0];
-    end
+  // The answer has no reset, because the control side can be taking it when the core
+  // reset falls; ack_level, which qualifies it, keeps its reset. The halves are written
+  // apart to keep the register's name, which the crossing list gives.
+  always_ff @(posedge answer_clock[0]) begin
+    answer_rdata[15:0] <= answer_refused ? 16'd0 : target_rdata[15:0];
+    answer_err         <= answer_refused | target_err;
   end
 
-  always_ff @(posedge answer_clock[1] or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      answer_rdata[31:16] <= '0;
-    end else begin
-      answer_rdata[31:16] <= answer_refused ? 16'd0 : target_rdata[31:16];
-    end
+  always_ff @(posedge answer_clock[1]) begin
+    answer_rdata[31:16] <= answer_refused ? 16'd0 : target_rdata[31:16];
   end
 
   // Access sequence
@@ -326,11 +337,10 @@ module host_bridge (
       abandoned  <= 1'b0;
       target     <= '0;
       ack_level  <= 1'b0;
-      answer_err <= 1'b0;
     end else begin
       unique case (core_state)
         CORE_IDLE: begin
-          if (request_seen) begin
+          if (request_new) begin
             core_state <= CORE_ISSUE;
           end
         end
@@ -340,7 +350,6 @@ module host_bridge (
             core_state <= CORE_IDLE;
           end else if (refused) begin
             ack_level  <= 1'b1;
-            answer_err <= 1'b1;
             core_state <= CORE_ANSWER;
           end else begin
             target     <= {to_trace, to_cp | to_segments, to_coef, to_regs};
@@ -358,7 +367,6 @@ module host_bridge (
               core_state <= CORE_IDLE;
             end else begin
               ack_level  <= 1'b1;
-              answer_err <= target_err;
               core_state <= CORE_ANSWER;
             end
           end else if (!request_seen) begin

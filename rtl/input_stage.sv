@@ -68,11 +68,12 @@ module input_stage
 
   assign beat_start   = if_tvalid & ~in_sweep & start_ok & ~too_soon;
   assign beat_sample  = if_tvalid & in_sweep & ~too_soon | beat_start;
-  assign beat_overrun = if_tvalid & too_soon & (in_sweep | start_ok & back_to_back);
+  assign beat_overrun = if_tvalid & too_soon & (in_sweep | armed & back_to_back);
 
   // A start this close to the previous sweep's last sample, after the sequencer was idle, would
-  // meet that sample in the filter, so the beat is ignored and reported as late.
-  assign beat_late = if_tvalid & ~in_sweep & (armed & ~start_ok | start_ok & too_soon & ~back_to_back);
+  // meet that sample in the filter, so the beat is ignored and reported as late. An overrun of
+  // that sample is never late, also while the next start waits for its bank.
+  assign beat_late = if_tvalid & ~in_sweep & ~beat_overrun & (armed & ~start_ok | start_ok & too_soon);
 
   assign beat_ends_sweep = if_tuser[1] & (beat_sample | beat_overrun & in_sweep);
 
@@ -175,7 +176,7 @@ module input_stage
 
       if (beat_sample) begin
         back_to_back <= 1'b1;
-      end else if (!in_sweep && !start_ok) begin
+      end else if (!in_sweep && !armed) begin
         back_to_back <= 1'b0;
       end
 

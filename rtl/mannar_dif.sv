@@ -82,6 +82,7 @@ module mannar_dif
   logic core_rst_n;
   logic core_sram_reset;
   logic ctrl_rst_n;
+  logic ctrl_core_reset_n;
   logic ctrl_core_rst_n;
   logic ctrl_sel_rst_n;
 
@@ -117,7 +118,19 @@ module mannar_dif
     .clk       (clk_control),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
-    .rst_out_n (ctrl_core_rst_n)
+    .rst_out_n (ctrl_core_reset_n)
+  );
+
+  // The control side reads the core reset as data, so its assertion is synchronized
+  // too, and every control flop sees it at the same edge. The reset synchronizer
+  // ahead holds a pulse shorter than a clk_ctrl period until its own release.
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_ctrl_core_sync (
+    .clk   (clk_control),
+    .rst_n (ctrl_rst_n),
+    .d     (ctrl_core_reset_n),
+    .q     (ctrl_core_rst_n)
   );
 
   reset_sync u_ctrl_sel_reset (
@@ -284,8 +297,8 @@ module mannar_dif
   logic        ev_table_err;
   logic        ev_aclr_fail;
   logic        ev_mask_fail;
-  logic        point_count_valid;
-  logic [10:0] point_count;
+  logic        sweep_done_bank;
+  logic [10:0] point_count [2];
   logic [31:0] aclr_fail;
   logic [31:0] mask_fail;
 
@@ -318,7 +331,7 @@ module mannar_dif
     .ev_late           (ev_late),
     .ev_points_lost    (ev_points_lost),
     .ev_table_err      (ev_table_err),
-    .point_count_valid (point_count_valid),
+    .sweep_done_bank   (sweep_done_bank),
     .point_count       (point_count),
     .aclr_fail         (aclr_fail),
     .mask_fail         (mask_fail),
@@ -342,7 +355,8 @@ module mannar_dif
     .armed           (armed),
     .single_pending  (single_pending),
     .sweep_active    (sweep_active),
-    .ev_sweep_done   (ev_sweep_done)
+    .ev_sweep_done   (ev_sweep_done),
+    .sweep_done_bank (sweep_done_bank)
   );
 
   // --------------------------------------------------------------------------
@@ -568,7 +582,6 @@ module mannar_dif
     .cp_res_valid      (cp_res_valid),
     .cp_res_db         (cp_res_db),
     .cp_res_id         (cp_res_id),
-    .point_count_valid (point_count_valid),
     .point_count       (point_count),
     .ev_points_lost    (ev_points_lost)
   );

@@ -20,7 +20,8 @@ module sweep_sequencer (
   output logic armed,
   output logic single_pending,
   output logic sweep_active,
-  output logic ev_sweep_done
+  output logic ev_sweep_done,
+  output logic sweep_done_bank
 );
 
   logic [1:0] busy;
@@ -74,12 +75,16 @@ module sweep_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy           <= '0;
-      trace_finished <= '0;
-      cp_finished    <= '0;
-      ev_sweep_done  <= 1'b0;
+      busy            <= '0;
+      trace_finished  <= '0;
+      cp_finished     <= '0;
+      ev_sweep_done   <= 1'b0;
+      sweep_done_bank <= 1'b0;
     end else begin
       ev_sweep_done <= |retire;
+      if (|retire) begin
+        sweep_done_bank <= retire[1];
+      end
       for (int b = 0; b < 2; b++) begin
         if (retire[b]) begin
           busy[b]           <= 1'b0;

@@ -33,8 +33,7 @@ module trace_detect
   output logic        cp_res_valid,
   output logic [15:0] cp_res_db,
   output logic [6:0]  cp_res_id,
-  output logic        point_count_valid,
-  output logic [10:0] point_count,
+  output logic [10:0] point_count [2],
   output logic        ev_points_lost
 );
 
@@ -808,13 +807,11 @@ module trace_detect
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_valid      <= 1'b0;
-      point_count_valid <= 1'b0;
-      ev_points_lost    <= 1'b0;
+      update_valid   <= 1'b0;
+      ev_points_lost <= 1'b0;
     end else begin
-      update_valid      <= rms_ready;
-      point_count_valid <= rms_ready & context_e.last;
-      ev_points_lost    <= rms_ready & context_e.point[10];
+      update_valid   <= rms_ready;
+      ev_points_lost <= rms_ready & context_e.point[10];
     end
   end
 
@@ -855,21 +852,23 @@ module trace_detect
 
   assign {update_write, update_last, update_point, update_peak, update_sample, update_rms, update_bank} = update_word;
 
-  // Last index + 1, held at 2047
-  logic point_count_clock;
+  // Last index + 1 of each bank's sweep, held at 2047
+  for (genvar b = 0; b < 2; b++) begin : g_point_count
+    logic point_count_clock;
 
-  clock_gate u_point_count_gate (
-    .clk     (clk),
-    .enable  (rms_ready & context_e.last),
-    .scan_en (scan_en),
-    .gclk    (point_count_clock)
-  );
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rms_ready && context_e.last && context_e.bank == b[0]),
+      .scan_en (scan_en),
+      .gclk    (point_count_clock)
+    );
 
-  always_ff @(posedge point_count_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      point_count <= '0;
-    end else begin
-      point_count <= (&context_e.point) ? 11'h7FF : context_e.point + 11'd1;
+    always_ff @(posedge point_count_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        point_count[b] <= '0;
+      end else begin
+        point_count[b] <= (&context_e.point) ? 11'h7FF : context_e.point + 11'd1;
+      end
     end
   end
 
