@@ -106,6 +106,39 @@ xcheck-fault: checks-netlist
 	test $$status -ne 0 && grep -q "^FAIL $(CHECKS_FAULT_GROUP):" $(CHECKS_FAULT)/xcheck.txt
 
 # ------------------------------------------------------------------------------
+# Reset-domain crossings of the RTL
+# ------------------------------------------------------------------------------
+RESET_CHECK_BUILD ?= $(CHECKS_BUILD)/reset_check
+RESET_CHECK_CASES  = $(sort $(wildcard tests/cases/reset_check/*.patch))
+
+.PHONY: reset-check reset-check-fault
+
+reset-check:
+	python3 scripts/reset_check/reset_check.py --design $(CHECKS_DESIGN) --build $(RESET_CHECK_BUILD)/rtl
+
+# Each patch spoils a copy of rtl/. The target passes only when the check fails
+# on every copy and prints each line of the case's .expected file.
+reset-check-fault:
+	@test -n "$(RESET_CHECK_CASES)" || { echo "FAIL reset-check-fault: no case in tests/cases/reset_check"; exit 1; }
+	@for case in $(RESET_CHECK_CASES); do \
+	    name=$$(basename $$case .patch); expected=$${case%.patch}.expected; \
+	    folder=$(RESET_CHECK_BUILD)/$$name; log=$$folder/check.log; \
+	    test -s $$expected || { echo "FAIL reset-check-fault: $$name has no $$expected"; exit 1; }; \
+	    rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/; \
+	    patch -p1 -s --no-backup-if-mismatch -d $$folder < $$case \
+	        || { echo "FAIL reset-check-fault: $$name does not apply"; exit 1; }; \
+	    python3 scripts/reset_check/reset_check.py --design $(CHECKS_DESIGN) --root $$folder --build $$folder \
+	        > $$log 2>&1; status=$$?; \
+	    grep "^FAIL" $$log; \
+	    missing=$$(grep -vxF -f $$log $$expected); \
+	    if [ $$status -eq 1 ] && [ -z "$$missing" ]; then \
+	        echo "PASS reset-check-fault: $$name fails with its expected lines"; \
+	    else \
+	        echo "FAIL reset-check-fault: $$name does not fail as expected, see $$log"; exit 1; \
+	    fi; \
+	done
+
+# ------------------------------------------------------------------------------
 # Abstract LEF against the final database
 # ------------------------------------------------------------------------------
 LEF_CHECK_LEF   ?= build/handoff/mannar_dif.lef

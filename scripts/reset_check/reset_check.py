@@ -64,7 +64,9 @@ class Element:
 # Elaboration
 # ------------------------------------------------------------------------------
 def elaborate(config, root, build):
-    kit = os.path.join(os.environ.get("PDK_ROOT", ""), config["platform"], "libs.ref")
+    if not os.environ.get("PDK_ROOT"):
+        raise CheckError("PDK_ROOT is not set")
+    kit = os.path.join(os.environ["PDK_ROOT"], config["platform"], "libs.ref")
     libraries = [os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")]
     libraries += [os.path.join(kit, "sg13g2_sram", "lib", f"{macro}_typ_1p20V_25C.lib") for macro in config["macros"]]
     files = [os.path.join(root, name) for name in config["files"]]
