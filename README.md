@@ -223,8 +223,9 @@ the host port's settle term through the bench. `make release-versions`, `make re
 fill the list of releases, `make pin-record` wrote release 1.3's pin record and `make pin-net-record` its pin nets. `make switch-report SWITCH_RUN=NNN`
 writes the switch test results from a sign-off run's logs, `make unit-size` the size table, and `make picture` the
 layout pictures. The ECO chains of releases 1.2 and 1.3 (`make eco-layout`, `eco-source`, `eco-diode-case`) build
-from those releases' commits only. The project's own checks are each seen to fail on bad inputs: `make
-lef-check-cases`, `lef-pin-check-cases`, `pin-check-fault`, `handoff-sdc-fault`, `east-window-fault`,
-`switch-report-fault`, `scan-sim-fault`, `xcheck-fault`, `floorplan-check-fault`, `east-hold-fault`,
-`eco-route-fault`, `base-check-fault`, `mask-diff-fault`, `layer-check-fault`, `fill-rules-fault`, `fill-bound-fault`
-and `power-window-fault`.
+from those releases' commits only. `make reset-check` checks the reset-domain crossings of the RTL: a reset read as
+data, and an asynchronous reset on a register that another clock domain takes. The project's own checks are each seen
+to fail on bad inputs: `make lef-check-cases`, `lef-pin-check-cases`, `pin-check-fault`, `handoff-sdc-fault`,
+`east-window-fault`, `switch-report-fault`, `scan-sim-fault`, `xcheck-fault`, `floorplan-check-fault`,
+`east-hold-fault`, `eco-route-fault`, `base-check-fault`, `mask-diff-fault`, `layer-check-fault`, `fill-rules-fault`,
+`fill-bound-fault`, `power-window-fault` and `reset-check-fault`.
