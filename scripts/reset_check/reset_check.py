@@ -26,6 +26,7 @@ FLOPS       = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff",
                "$dffsr", "$dffsre"}
 ASYNC_PINS  = {"ARST", "SET", "CLR", "ALOAD", "AD"}
 CLOCK_GATES = {"sg13g2_lgcp_1", "sg13g2_slgcp_1"}
+KIT_CLOCKED = {"CLK", "GATE", "GATE_N"}
 BITWISE     = {"$not", "$pos", "$buf", "$and", "$or", "$xor", "$xnor", "$mux", "$bwmux", "$pmux"}
 WORDWISE    = {"$add", "$sub", "$mul", "$div", "$mod", "$neg", "$shl", "$shr", "$sshl", "$sshr", "$shift",
                "$shiftx", "$eq", "$ne", "$lt", "$le", "$gt", "$ge", "$logic_and", "$logic_or", "$logic_not",
@@ -162,7 +163,7 @@ class Netlist:
                 self.elements.append(new_element(name, cell))
             elif kind in BITWISE:
                 self.groups += bitwise_groups(kind, cell)
-            elif kind in WORDWISE or kind.startswith("sg13g2_"):
+            elif kind in WORDWISE or (kind.startswith("sg13g2_") and not KIT_CLOCKED & set(cell["connections"])):
                 inputs, outputs = [], []
                 for pin, bits in cell["connections"].items():
                     side = outputs if cell["port_directions"][pin] == "output" else inputs
