@@ -40,7 +40,7 @@ early: $(FLOW_BUILD)/3_3_spares.odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test flow-ci floorplan-check-fault pin-check-fault fill-bound-fault power-window power-window-fault early
+ci: test reset-check reset-check-fault flow-ci floorplan-check-fault pin-check-fault fill-bound-fault power-window power-window-fault early
 
 # ----------------------------------------------------------------------------
 # Sign-off: the command on the final layout, then the project's own checks

@@ -203,7 +203,8 @@ make ci
 ```
 
 This runs the model's self-checks and regenerates the cases, `signoff run signoff/mannar_dif.toml --only
-lock,design,bench,coverage,mutants` on the RTL and the locked testbench, synthesis, floorplan with the pins placed from
+lock,design,bench,coverage,mutants` on the RTL and the testbench, the reset check on the RTL and its bad inputs,
+synthesis, floorplan with the pins placed from
 release 1.3's record, global placement and the spare cells, the floorplan, spare and scan check and its bad input, the
 pin check against the record and its bad inputs, a check that the supply feed points of the sign-off configuration
 match the power grid, the power window against the locked testbench's workload and its bad windows, the fill bound's
