@@ -527,8 +527,12 @@ last bin completes an entry (b >= STOP), so a broken entry right after it sets `
 passes STOP because points were skipped completes the entry without being added to it or to the next entry. At the end
 of the sweep, an entry that has begun completes with what it has, and an entry that never began is not measured.
 
-Results are kept in a 64 x 16 result file with two banks, one for each settings bank, so that the verdicts of one sweep
-can still be formed while the next sweep fills the other bank.
+Results are kept in a result file of three banks, each of 64 entries of 16 bits with a measured flag. At its first
+bin, a sweep with channel power takes a bank that is neither the one ``RESULT`` shows nor the one of the other settings
+bank's sweep, and clears its measured flags. Its results are written there, its verdict pass reads them, and ``RESULT``
+shows that bank from the end of the pass. Three banks are needed because the shown results, those of a sweep whose
+verdicts are still being formed and those of the next sweep can all be held at once. A sweep with channel power
+disabled takes no bank.
 
 7.3 Verdicts
 ------------
