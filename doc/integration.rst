@@ -228,7 +228,9 @@ also carries the core interrupts, so the handler reads ``CLK_STATUS`` before ``I
 ``IRQ_STATUS`` during an unsettled switch ends with SLVERR.
 
 If the new source has not started within the host's own time-out, the host asserts ``rst_core_n``, writes ``CLK_SEL``
-naming the running source, which is taken at once in core reset, and releases the reset (section 5.2). The failed
+naming the running source, which is taken at once in core reset, and releases the reset (section 5.2). The write must
+reach the slave at least four ``clk_ctrl`` periods after the assertion, because the control side sees the core reset
+only from the third edge after the pin falls. An earlier write is answered with SLVERR and can be repeated. The failed
 source should be kept from restarting until SWITCH_DONE is seen. A restart while the reversal is in flight is the one
 case in which the switch can still open both clock gates and put a short phase on ``clk_core`` and ``clk_fwd``, and
 with this procedure that happens only with the core in reset. For the same reason a ``CLK_SEL`` write out of core

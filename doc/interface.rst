@@ -225,7 +225,10 @@ followed by a wait, because SWITCH_DONE may still be set from an earlier switch.
 ends with SLVERR until the wait ends, so an interrupt handler reads ``CLK_STATUS`` before ``IRQ_STATUS``.
 
 If the new source has not started within the host's own time-out, the host asserts ``rst_core_n``, writes ``CLK_SEL``
-naming the running source, which is taken at once in core reset, and releases the reset. The failed source should be
+naming the running source, which is taken at once in core reset, and releases the reset. The control side sees the
+core reset from the third ``clk_ctrl`` edge after the pin falls (specification, section 3.1), so the write must be
+decoded at least four ``clk_ctrl`` periods after the assertion. An earlier write is answered with SLVERR and can be
+repeated. The failed source should be
 kept from restarting until SWITCH_DONE is seen, because a restart while the reversal is in flight is the one case in
 which the core clock can still glitch, and it then glitches with the core in reset.
 
@@ -261,7 +264,8 @@ Case                                                Outcome
 Host reads a trace point while no update runs       The low-word read takes both words of the point in one cycle, returns
                                                     the low word and holds the high word with the point's index.
 High-word read after a low-word read of that point  Returns the held high word and releases the hold, so the two words
-                                                    belong to one stored value. The point is never read torn.
+                                                    belong to one stored value. The point is never read torn, except
+                                                    across a clearing pass or a core reset, which drop the hold.
 High-word read of another point, or with no hold    Reads the high word from the SRAM.
 Clearing pass or core reset after a low-word read   Drops the hold, so a high-word read after it reads the SRAM.
 Host read meets an update of the same point         An update is in progress from its read edge to its write edge. A read

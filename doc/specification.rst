@@ -253,16 +253,21 @@ clearing pass (section 6.4), which marks every trace point empty, and no sweep s
 A host access that is in flight in the bridge when ``rst_core_n`` falls is answered with SLVERR. A write in flight may
 or may not have taken effect, and a setting it changed is reset anyway. The control side sees the core reset through a
 reset synchronizer of its own clock followed by a two-stage synchronizer, so that every control flop takes its
-assertion at the same edge, and a pulse shorter than a ``clk_ctrl`` period is held until it is seen. Core-side
-accesses are answered with SLVERR from the third ``clk_ctrl`` edge after ``rst_core_n`` falls (the fourth, when the
-fall comes within an edge's setup time) until the fourth ``clk_ctrl`` edge after it rises. An access in the first
-cycle after that is served normally. An access waiting in the bridge is ended with SLVERR at the first of those edges,
-and one that reaches the bridge while the control side sees the reset is ended with SLVERR at once, without a request
-to the core. The core side takes a request only after it has seen the request level low since its own reset, so a
-request raised before or during a core reset is never performed after it.
+assertion at the same edge, and a pulse shorter than a ``clk_ctrl`` period is held until it is seen. The two stages
+are reset by the control reset to show the core in reset, and pass the core's state by the time the slave decodes its
+first access after a control reset. Counted at the edge at which the slave decodes an access, core-side accesses are
+answered with SLVERR from the third ``clk_ctrl`` edge after ``rst_core_n`` falls until the fourth ``clk_ctrl`` edge
+after it rises (one edge later at either end when the pin changes within an edge's setup or recovery time). An access
+in the first cycle after that is served normally. An access waiting in the bridge is ended with SLVERR at the first of
+those edges, and one that reaches the bridge while the control side sees the reset is ended with SLVERR at once,
+without a request to the core. An access whose answer the control side takes before it sees the reset ends with that
+answer, so a write answered with OKAY has taken effect, and its setting is reset.
 
-The answer that the core side holds for the control side has no reset, so a core reset never changes it while the
-control side takes it.
+After its own reset the core side takes no request for 32 core cycles. A request that the control side raised before
+it saw the reset has then been ended with SLVERR, so it is never performed after the reset. A request raised after
+the control side has seen the reset end waits and is then served. The wait covers four ``clk_ctrl`` periods for a
+``clk_ctrl`` down to 16 MHz. The request and acknowledge levels keep their resets, while the answer data that the core
+side holds for the control side has none, so a core reset never changes it while the control side takes it.
 
 Every flop that drives an SRAM input (enable, write enable, address, data and bit mask) has no asynchronous reset. Its
 enable and write enable are cleared by a reset whose assertion and release are both synchronized to the core clock, and
@@ -275,7 +280,8 @@ and a write that was in progress is completed, at most once more, with the same 
 While the control domain is in reset, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low and
 ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are low. A transaction in progress is dropped without a response. The
 core keeps running: a sweep in progress continues, a core access already taken by the core side completes there, and
-its acknowledge is discarded. The request that the bridge holds for the core side has no reset, so the core side takes
+its acknowledge is discarded: the core side sees the request level fall and takes no answer of that access for the next
+request. The request data that the bridge holds for the core side has no reset, so the core side takes
 either the whole access that the host made or none. ``CLK_SEL`` keeps its value, so the core clock does not move under
 a stream that the downconverter launches on the selected clock. The ready signals are registered, so the slave accepts
 an address at the second rising edge of ``clk_ctrl`` after its reset synchronizer has released.
@@ -318,8 +324,9 @@ sooner than C cycles after the previous sample, with C of that sample's sweep, b
 the filter. Sweeps run back to back while a further sweep stays armed from the previous sweep's last sample, also
 while its start waits for a settings bank or for the clearing pass (section 6.1). A beat that then arrives sooner than
 C cycles after the previous sweep's last sample is an overrun of that sample, and its markers are merged into the
-previous sweep's last output. A ``CTRL`` write that clears ``ENABLE`` after that sample ends the back-to-back run, also
-when the same write sets ``SINGLE``, and the next sweep then starts as after idle. When no further sweep is armed,
+previous sweep's last output. A ``CTRL`` write that clears ``ENABLE`` after that sample ends the back-to-back run,
+also when the same write sets ``SINGLE``, unless a single sweep was already pending, and the next sweep then starts as
+after idle. When no further sweep is armed,
 beats after a sweep's last sample are ignored and not counted.
 
 Accepted samples of a sweep are numbered n = 0, 1, 2, ... from the sweep's first sample.
@@ -550,8 +557,8 @@ relative   result - result[REF] > LIMIT, or REF was not measured
 The result of an entry that was not measured, broke the ordering rule or lies after the end of its list is 0, and
 only an entry of the list can fail. The verdicts go to ``ACLR_FAIL`` (entries 0 to 31) and ``MASK_FAIL`` (entries 32 to 63), which the pass replaces as a
 whole when it ends. ``IRQ_STATUS.ACLR_FAIL`` or ``MASK_FAIL`` is set when any entry of that list fails. The results of
-the last completed sweep are read at ``RESULT``. A sweep with channel power disabled leaves ``RESULT``, ``ACLR_FAIL``
-and ``MASK_FAIL`` as they were.
+the last completed sweep with channel power enabled are read at ``RESULT``. A sweep with channel power disabled leaves
+``RESULT``, ``ACLR_FAIL`` and ``MASK_FAIL`` as they were.
 
 8. Latency and throughput
 =========================

@@ -157,18 +157,14 @@ module host_bridge (
 
   core_state_t core_state;
   logic        request_seen;
-  logic        request_stale;
   logic        request_new;
   logic        abandoned;
   logic        access_write;
   logic [13:0] access_addr;
   logic [31:0] access_wdata;
 
-  // A request raised before or during a core reset is stale: the control side ends it
-  // with SLVERR. The synchronizer resets to 1, and a request is taken only after the
-  // level has been seen low since the reset.
   sync_2ff #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk   (clk_core),
     .rst_n (core_rst_n),
@@ -176,15 +172,21 @@ module host_bridge (
     .q     (request_seen)
   );
 
+  // No request is taken for 32 core cycles after a core reset. The control side sees a
+  // short reset only some clk_ctrl edges after the core has left it, and ends a request
+  // raised meanwhile with SLVERR; the wait lets that request fall before the core could
+  // perform it. 32 cycles cover four clk_ctrl periods down to a 16 MHz clk_ctrl.
+  logic [5:0] open_count;
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      request_stale <= 1'b1;
-    end else if (!request_seen) begin
-      request_stale <= 1'b0;
+      open_count <= '0;
+    end else if (!open_count[5]) begin
+      open_count <= open_count + 6'd1;
     end
   end
 
-  assign request_new = request_seen & ~request_stale;
+  assign request_new = request_seen & open_count[5];
 
   // Windows of the access, decoded on the control side
   logic to_regs;
