@@ -824,6 +824,33 @@ module channel_power
     assign delay_bwcorr[i] = value;
   end
 
+  // Result banks, one-hot. RESULT shows shown_bank, and owned_bank is the result bank of each
+  // settings bank's sweep. Both are zero after reset, so RESULT reads zero until the first
+  // pass with channel power ends.
+  logic [2:0] shown_bank;
+  logic [2:0] owned_bank [2];
+  logic [1:0] taken_bank;
+  logic [2:0] free_bank;
+
+  // A sweep with channel power takes a bank at its first bin, one that is neither shown nor
+  // owned by the other settings bank's sweep, which may still be writing or waiting for its
+  // pass. A pass that ends in the same cycle shows that owned bank, so the choice stays free.
+  // An owned bank is kept after its sweep retires, and two exclusions always leave a free bank.
+  // A sweep without channel power takes no bank.
+  assign taken_bank   = shown_bank[1:0] | owned_bank[~bin_bank][1:0];
+  assign free_bank[0] = ~taken_bank[0];
+  assign free_bank[1] = taken_bank[0] & ~taken_bank[1];
+  assign free_bank[2] = taken_bank[0] & taken_bank[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owned_bank[0] <= '0;
+      owned_bank[1] <= '0;
+    end else if (first_bin) begin
+      owned_bank[bin_bank] <= free_bank;
+    end
+  end
+
   // result = min(max(D + BWCORR, 0), 65535)
   logic signed [17:0] corrected;
   logic [15:0]        clamped;
@@ -833,6 +860,7 @@ module channel_power
 
   logic        write_valid;
   logic        write_bank;
+  logic [2:0]  write_result_bank;
   logic [5:0]  write_row;
   logic [15:0] write_value;
 
@@ -844,15 +872,16 @@ module channel_power
     end
   end
 
-  // Result write, gated by res_valid
-  localparam int WRITE_BITS   = 23;
+  // Result write, gated by res_valid. The settings bank in the id selects the result bank of
+  // its sweep, which holds until that sweep retires.
+  localparam int WRITE_BITS   = 26;
   localparam int WRITE_SLICES = 2;
 
   logic [WRITE_BITS-1:0] write_entry;
   logic [WRITE_BITS-1:0] write_entry_next;
 
-  assign write_entry_next                    = {res_id, clamped};
-  assign {write_bank, write_row, write_value} = write_entry;
+  assign write_entry_next = {res_id[6], owned_bank[res_id[6]], res_id[5:0], clamped};
+  assign {write_bank, write_result_bank, write_row, write_value} = write_entry;
 
   for (genvar s = 0; s < WRITE_SLICES; s++) begin : g_write
     localparam int LOW  = s * WRITE_BITS / WRITE_SLICES;
@@ -879,17 +908,17 @@ module channel_power
     assign write_entry[HIGH:LOW] = value;
   end
 
-  // Result file, one clock gate a row
-  logic [15:0] result_row [2][64];
+  // Result file of three banks, one clock gate a row
+  logic [15:0] result_row [3][64];
 
-  for (genvar b = 0; b < 2; b++) begin : g_bank
+  for (genvar b = 0; b < 3; b++) begin : g_bank
     for (genvar r = 0; r < 64; r++) begin : g_row
       logic        row_clock;
       logic [15:0] row_value;
 
       clock_gate u_gate (
         .clk     (clk),
-        .enable  (write_valid && write_bank == b[0] && write_row == r[5:0]),
+        .enable  (write_valid && write_result_bank[b] && write_row == r[5:0]),
         .scan_en (scan_en),
         .gclk    (row_clock)
       );
@@ -906,26 +935,63 @@ module channel_power
     end
   end
 
-  // Measured entries and ordering errors of each bank's sweep
-  logic [63:0] measured [2];
-  logic [63:0] order_error [2];
-  logic [63:0] measured_next [2];
-  logic [63:0] order_error_next [2];
+  // Measured entries of each result bank
+  logic [63:0] measured [3];
+  logic [63:0] measured_next [3];
   logic        sweep_opening;
 
   assign sweep_opening = bin_valid & ~in_sweep;
 
   always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      measured_next[b] = measured[b];
+      if (first_bin && free_bank[b]) begin
+        measured_next[b] = '0;
+      end else if (write_valid && write_result_bank[b]) begin
+        measured_next[b][write_row] = 1'b1;
+      end
+    end
+  end
+
+  // A slice of sixteen entries opens at the first bin of any sweep and for a result written
+  // to one of its rows
+  for (genvar b = 0; b < 3; b++) begin : g_measured
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      logic        slice_open;
+      logic        slice_clock;
+      logic [15:0] value;
+
+      assign slice_open = sweep_opening | (write_valid && write_result_bank[b] && write_row[5:4] == s[1:0]);
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .enable  (slice_open),
+        .scan_en (scan_en),
+        .gclk    (slice_clock)
+      );
+
+      always_ff @(posedge slice_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= measured_next[b][16*s +: 16];
+        end
+      end
+
+      assign measured[b][16*s +: 16] = value;
+    end
+  end
+
+  // Ordering errors of each settings bank's sweep, read only by its pass
+  logic [63:0] order_error [2];
+  logic [63:0] order_error_next [2];
+
+  always_comb begin
     for (int b = 0; b < 2; b++) begin
-      measured_next[b]    = measured[b];
       order_error_next[b] = order_error[b];
       if (first_bin && bin_bank == b[0]) begin
-        measured_next[b]    = '0;
         order_error_next[b] = {skipped_first[1], skipped_first[0]};
       end else begin
-        if (write_valid && write_bank == b[0]) begin
-          measured_next[b][write_row] = 1'b1;
-        end
         if (decide[0] && passed[0] && held_bank == b[0]) begin
           order_error_next[b][31:0] = order_error[b][31:0] | skipped[0];
         end
@@ -936,81 +1002,60 @@ module channel_power
     end
   end
 
-  // A slice of sixteen entries opens at the first bin of any sweep, for a result written to
-  // one of its rows, and for order errors on each decision of its list in its bank
-  for (genvar b = 0; b < 2; b++) begin : g_flags
+  // A slice of sixteen entries opens at the first bin of any sweep and on each decision of its
+  // list in its bank
+  for (genvar b = 0; b < 2; b++) begin : g_order
     for (genvar s = 0; s < 4; s++) begin : g_slice
-      logic        measured_open;
-      logic        order_open;
-      logic        measured_clock;
-      logic        order_clock;
-      logic [15:0] measured_value;
-      logic [15:0] order_value;
+      logic        slice_open;
+      logic        slice_clock;
+      logic [15:0] value;
 
-      assign measured_open = sweep_opening | (write_valid && write_bank == b[0] && write_row[5:4] == s[1:0]);
-      assign order_open    = sweep_opening | (decide[s/2] && held_bank == b[0]);
+      assign slice_open = sweep_opening | (decide[s/2] && held_bank == b[0]);
 
-      clock_gate u_measured_gate (
+      clock_gate u_gate (
         .clk     (clk),
-        .enable  (measured_open),
+        .enable  (slice_open),
         .scan_en (scan_en),
-        .gclk    (measured_clock)
+        .gclk    (slice_clock)
       );
 
-      clock_gate u_order_gate (
-        .clk     (clk),
-        .enable  (order_open),
-        .scan_en (scan_en),
-        .gclk    (order_clock)
-      );
-
-      always_ff @(posedge measured_clock or negedge rst_n) begin
+      always_ff @(posedge slice_clock or negedge rst_n) begin
         if (!rst_n) begin
-          measured_value <= '0;
+          value <= '0;
         end else begin
-          measured_value <= measured_next[b][16*s +: 16];
+          value <= order_error_next[b][16*s +: 16];
         end
       end
 
-      always_ff @(posedge order_clock or negedge rst_n) begin
-        if (!rst_n) begin
-          order_value <= '0;
-        end else begin
-          order_value <= order_error_next[b][16*s +: 16];
-        end
-      end
-
-      assign measured[b][16*s +: 16]    = measured_value;
-      assign order_error[b][16*s +: 16] = order_value;
+      assign order_error[b][16*s +: 16] = value;
     end
   end
 
   // Read port of the result file, shared by the verdict pass and the host. The port decodes
-  // its row, and each group of sixteen rows is combined by OR into a register, so that the
-  // row is ready one cycle after its address. The groups without the row hold zero, and the
-  // OR of the groups gives the row. keep holds the decoded selects, because mapping
-  // otherwise builds a multiplexer tree whose selects drive two thousand loads.
-  logic                    result_bank;
-  logic                    result_shown;
-  logic                    port_bank;
+  // its bank and row, and each group of sixteen rows is combined by OR into a register, so
+  // that the row is ready one cycle after its address. The groups without the row hold zero,
+  // and the OR of the groups gives the row. The bank is one-hot, so that each select is an
+  // AND of seven terms. keep holds the decoded selects, because mapping otherwise builds a
+  // multiplexer tree whose selects drive three thousand loads.
+  logic [2:0]              port_bank;
   logic [5:0]              port_row;
   logic                    port_refresh;
-  (* keep *) logic [127:0] port_select;
-  logic [16:0]             port_group [8];
-  logic [16:0]             port_group_next [8];
-  logic [7:0]              port_measured_next;
-  logic [7:0]              port_measured_value;
-  logic [7:0]              port_group_column [17];
+  (* keep *) logic [191:0] port_select;
+  logic [16:0]             port_group [12];
+  logic [16:0]             port_group_next [12];
+  logic [11:0]             port_measured_next;
+  logic [11:0]             port_measured_value;
+  logic [11:0]             port_group_column [17];
   logic [15:0]             port_data;
   logic                    port_measured;
 
-  for (genvar g = 0; g < 8; g++) begin : g_port_group
+  for (genvar g = 0; g < 12; g++) begin : g_port_group
     logic [15:0] column [17];
 
     for (genvar r = 0; r < 16; r++) begin : g_row
       localparam int ROW = 16 * g + r;
 
-      assign port_select[ROW] = {port_bank, port_row} == 7'(ROW);
+      assign port_select[ROW] = port_bank[ROW/64] && port_row == 6'(ROW%64);
 
       for (genvar k = 0; k < 16; k++) begin : g_bit
         assign column[k][r] = port_select[ROW] & result_row[ROW/64][ROW%64][k];
@@ -1082,6 +1127,7 @@ module channel_power
   logic [1:0]  pass_enabled;
   logic        pass_newest;
   logic        pass_bank;
+  logic [2:0]  pass_result_bank;
   logic [5:0]  pass_entry;
   logic        pass_last;
   logic        pass_candidate;
@@ -1189,6 +1235,7 @@ module channel_power
       pass_enabled          <= '0;
       pass_newest           <= 1'b0;
       pass_bank             <= 1'b0;
+      pass_result_bank      <= '0;
       pass_entry            <= '0;
       pass_last             <= 1'b0;
       entry_result_measured <= 1'b0;
@@ -1198,8 +1245,7 @@ module channel_power
       ev_aclr_fail          <= 1'b0;
       ev_mask_fail          <= 1'b0;
       ev_table_err          <= 1'b0;
-      result_bank           <= 1'b0;
-      result_shown          <= 1'b0;
+      shown_bank            <= '0;
       port_on_entry         <= 1'b0;
       port_on_reference     <= 1'b0;
     end else begin
@@ -1224,6 +1270,7 @@ module channel_power
           if (pass_begin) begin
             pass_queued[pass_candidate] <= 1'b0;
             pass_bank                   <= pass_candidate;
+            pass_result_bank            <= owned_bank[pass_candidate];
             pass_entry                  <= '0;
             pass_last                   <= 1'b0;
             if (pass_enabled[pass_candidate]) begin
@@ -1274,8 +1321,7 @@ module channel_power
           ev_aclr_fail <= |fail_final[31:0];
           ev_mask_fail <= |fail_final[63:32];
           ev_table_err <= |order_error[pass_bank];
-          result_bank  <= pass_bank;
-          result_shown <= 1'b1;
+          shown_bank   <= pass_result_bank;
         end
       end
     end
@@ -1387,7 +1433,6 @@ module channel_power
   logic        result_half;
   logic        host_capture;
   logic        capture_upper;
-  logic        capture_shown;
 
   always_comb begin
     table_request = 1'b0;
@@ -1454,7 +1499,6 @@ module channel_power
       result_half        <= 1'b0;
       host_capture       <= 1'b0;
       capture_upper      <= 1'b0;
-      capture_shown      <= 1'b0;
       host_ack           <= 1'b0;
       host_rdata         <= '0;
       host_err           <= 1'b0;
@@ -1487,7 +1531,6 @@ module channel_power
         result_half   <= ~result_half;
         host_capture  <= 1'b1;
         capture_upper <= result_half;
-        capture_shown <= result_shown;
         if (result_half) begin
           result_pending <= 1'b0;
         end
@@ -1497,9 +1540,9 @@ module channel_power
         if (capture_upper) begin
           host_ack          <= 1'b1;
           host_err          <= 1'b0;
-          host_rdata[31:16] <= (capture_shown && port_measured) ? port_data : 16'd0;
+          host_rdata[31:16] <= port_measured ? port_data : 16'd0;
         end else begin
-          host_rdata[15:0] <= (capture_shown && port_measured) ? port_data : 16'd0;
+          host_rdata[15:0] <= port_measured ? port_data : 16'd0;
         end
       end
 
@@ -1671,13 +1714,13 @@ module channel_power
   // PASS_EVAL. They are registered beside pass_state, so that no state decode sits ahead of
   // the row decoder of the read port.
   always_comb begin
-    port_bank = result_bank;
+    port_bank = shown_bank;
     port_row  = {result_word, result_half};
     if (port_on_entry) begin
-      port_bank = pass_bank;
+      port_bank = pass_result_bank;
       port_row  = pass_entry;
     end else if (port_on_reference) begin
-      port_bank = pass_bank;
+      port_bank = pass_result_bank;
       port_row  = data_ref;
     end
   end
