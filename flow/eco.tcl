@@ -373,7 +373,30 @@ if {$step eq "stage"} {
         puts "ECO not needed: the routed design meets setup, hold and the electrical limits with margin"
         set rounds -1
     }
+    # A round that gains nothing on what it was run for is not repeated,
+    # because the next starts from the same figures. Run 047 spent two full
+    # routes on two capacitance figures inside the flow's margin that each
+    # round moved to other nets.
+    proc round_gained {previous after previous_electrical after_electrical} {
+        set margins {0.15 0.05}
+        if {$after_electrical < $previous_electrical} {
+            return 1
+        }
+        foreach corner {slow fast} {
+            foreach side {0 1} {
+                set was [lindex [dict get $previous $corner] $side]
+                set now [lindex [dict get $after $corner] $side]
+                if {$was < [lindex $margins $side] && $now > $was + 0.005} {
+                    return 1
+                }
+            }
+        }
+        return 0
+    }
+
     while {$rounds >= 0 && $rounds < 3} {
+        set previous $after
+        set previous_electrical $after_electrical
         set ::env(ECO_SETUP) [expr {![slack_met $after 0]}]
         eco_session round $input
         set after [cellular_figures 5_4_eco]
@@ -381,6 +404,10 @@ if {$step eq "stage"} {
         set input 5_4_eco
         incr rounds
         if {[slack_met $after {0 1}] && !$after_electrical} break
+        if {![round_gained $previous $after $previous_electrical $after_electrical]} {
+            puts "ECO round $rounds gained nothing on the figures it was run for, so no further round"
+            break
+        }
     }
 
     set summary {}
