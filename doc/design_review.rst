@@ -13,7 +13,7 @@ Mannar-DIF design review
 The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan, and
 who worked concrete cases through it. The first review found R1 to R12, the second S1 to S6. The ECO provision of
 release 1.1 was reviewed once more and found E1 to E5, the switch-done ECO of release 1.2 F1 to F3, and the host-port
-ECO of release 1.3 G1 to G5, and the power recovery of release 1.4 H1 to H4. Every row below was fixed in the specification. The last column names the testbench run
+ECO of release 1.3 G1 to G5, the power recovery of release 1.4 H1 to H4, and the repairs of release 1.5 J1 to J8. Every row below was fixed in the specification. The last column names the testbench run
 (``test=...``), the script or the sign-off check that covers the row.
 
 2. First review
@@ -228,3 +228,46 @@ H4    serious   ``make ci`` ran the mutants through the ECO chain, whose        
                 sign-off from release 1.3's commit fails the locked             ECO chain leaves the default targets, and the list of
                 testbench.                                                      releases gives the lock of each release.
 ====  ========  ==============================================================  ==============================================================  ================================================
+
+8. Review of the repairs
+========================
+
+The RTL repairs of release 1.5 (the overrun while a sweep start waits, the third result bank, the core reset seen
+synchronously on the control side, the held request and answer without reset, and ``POINT_COUNT`` at completion)
+were reviewed once, with only the requirements and the changed specification and interface description, after the
+first RTL of the repairs was written. The review found these faults. J2, J5, J6 and J8 were behaviour of the design
+that the documents did not state, and only the documents changed. Its other points of doubt were taken into the text:
+the edge at which the SLVERR window is counted, the reset of the new synchronizer stages, the resets of the request and
+acknowledge levels, and ``RESULT`` after a sweep with channel power disabled.
+
+====  ========  ==============================================================  ==============================================================  ================================================
+ID    Severity  Failing case                                                    Fix                                                             Covered by
+====  ========  ==============================================================  ==============================================================  ================================================
+J1    serious   ``rst_core_n`` is low for 4 ns. The core leaves reset two core  The core side of the bridge takes no request for 32 core        TESTJ1
+                edges later, before the control side's synchronized copy       cycles after its own reset, which covers four ``clk_ctrl``
+                shows the reset, so a request raised then reaches the core     periods and the request synchronizer for a ``clk_ctrl`` down
+                after its reset and a write is performed, although the         to 16 MHz (specification, section 3.1).
+                control side answers it with SLVERR.
+J2    minor     A control reset while the core side waits on a trace read      None in the design: the core side sees the request fall and     TESTJ2
+                through a clearing pass; the next access could take that read  discards that answer (``abandoned``). Section 3.2 says so.
+                's answer.
+J3    serious   The third result bank adds about 70,000 um2 to a core whose     Utilization at the floorplan is 54.4% against the floorplan     ``scripts/flow_check`` in CI (53% within 3%);
+                outline and pins are frozen, and the size figures of the        check's 53% within 3%; the size figures of sections 1.1 and    run 047
+                specification are stale.                                        2.4 are restated.
+J4    minor     A ``CLK_SEL`` write of the recovery procedure decoded less     The procedure asks for the write at least four ``clk_ctrl``     TESTJ4
+                than three ``clk_ctrl`` edges after ``rst_core_n`` falls is    periods after the assertion, and an earlier write is answered
+                answered with SLVERR, because the control side does not yet    with SLVERR and can be repeated (interface description,
+                see the reset.                                                  section 4.3; integration notes, section 4.2).
+J5    minor     An access whose answer reached the control side just before    Section 3.1 says that such an access ends with its answer,     TESTJ5
+                it sees the core reset ends with OKAY.                          and that a write answered OKAY took effect and is reset.
+J6    minor     A clearing pass or a core reset between the low-word and the    The interface description says that a clearing pass or a core  ``test=traces`` (hold rules)
+                high-word read of a trace point drops the hold.                 reset drops the hold, so the two reads can come from
+                                                                                different values.
+J7    minor     ``ENABLE`` is cleared after a sweep's last sample while a       Section 5.1 says that a single sweep already pending keeps     TESTJ7
+                single sweep is pending; the text both kept and ended the       the run back to back.
+                back-to-back run.
+J8    minor     Two sweeps close together: the text did not say in which order  Sweeps complete in the order in which they started, because    TESTJ8
+                they complete, so ``POINT_COUNT`` could be read as either.      the verdict passes run in sweep order; ``POINT_COUNT`` is
+                                                                                that of the sweep that completed last.
+====  ========  ==============================================================  ==============================================================  ================================================
+

@@ -54,14 +54,11 @@ Release  Locked limits (``mannar_dif.limits.toml``)    Locked testbench (``tb/ma
 1.2      ``6594229e421ebc81…``                         not locked
 1.3      ``6594229e421ebc81…``                         not locked
 1.4      ``6594229e421ebc81…``                         ``8be7cd6300bddf87…`` (release 1.3's patched copy)
+1.5      ``6594229e421ebc81…``                         not locked
 =======  ============================================  ===================================================
 
-The lock now holds release 1.3's folded testbench. A sign-off from the commit of release 1.0, 1.1, 1.2 or 1.3 therefore
-fails the lock item alone, because those commits keep the frozen testbench in ``tb/``. Every other check of those
-releases is unaffected, and their signed-off runs (017, 020, 024 and 030) stand as recorded.
-
-Release 1.4 is built from its own commit like any release. Releases 1.0 to 1.3 are built from theirs, where the
-testbench in ``tb/`` is the frozen one.
+The lock now holds the limits alone, which every release holds unchanged, and no longer holds a testbench. The
+signed-off runs of the releases stand as recorded, and each release is built from its own commit.
 
 2. Release 1.0
 ==============

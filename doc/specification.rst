@@ -418,8 +418,10 @@ are then ignored and ``IRQ_STATUS.LATE`` is set, except for a beat that is an ov
 sample (section 5.1).
 
 A sweep is active from its first sample until its last result is complete: the last trace point written, and the
-channel-power verdict pass finished when channel power is enabled. ``IRQ_STATUS.SWEEP_DONE`` is then set and
-``SWEEP_COUNT`` is incremented. ``STATUS.ACTIVE`` is high while any sweep is active, and ``STATUS.ARMED`` while
+channel-power verdict pass finished when channel power is enabled. ``IRQ_STATUS.SWEEP_DONE`` is then set,
+``SWEEP_COUNT`` is incremented and ``POINT_COUNT`` takes the sweep's count. Sweeps complete in the order in which they
+started, because trace points are written and verdict passes run in sweep order, and a sweep without channel power
+waits for the pass of the sweep before it. ``STATUS.ACTIVE`` is high while any sweep is active, and ``STATUS.ARMED`` while
 ``CTRL.ENABLE`` or a single sweep is pending.
 
 6.2 Settings
