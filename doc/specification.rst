@@ -34,7 +34,7 @@ Unit                          Domain      Function
 ``settling_monitor``          core        settling error to signed rate correction
 ``trace_detect``              core        peak, sample and RMS per bucket, bucket mean power
 ``trace_store``               core        max-hold and averaging read-modify-write, clearing, host reads
-``channel_power``             core        segment integration, 64 x 16 result file (two banks), verdicts
+``channel_power``             core        segment integration, 64 x 16 result file (three banks), verdicts
 ``output_stage``              core        east register and forwarded clock
 ============================  ==========  ====================================================================
 
@@ -85,6 +85,10 @@ The SRAM areas are the macro outlines of the PDK's LEF views (section 9). The su
 synthesis in logic cells, because ABC maps each unit as a network of its own. The same netlist mapped as one network
 gives 57,636 logic cells. Flat optimization also removes 20 flops across unit boundaries (16 in ``settling_monitor`` and
 4 in lane 1).
+
+Release 1.5 adds a third bank to the result file (section 7.2). A unit synthesis of its RTL, with the same script and
+settings (run 047), gives ``channel_power`` 15,717 logic cells with 4,914 flops and 341,426 um2, the sum of the units
+57,688 logic cells with 8,711 flops, and the flat synthesis of its sign-off 54,608 logic cells with 8,697 flops.
 
 The first plan estimated about 32,000 logic cells. ``LANES`` = 2 gives the eight taps at C = 4, and the two MAC lanes
 with ``rbw_fir`` take 14,083 cells, nearly a quarter of the logic. ``channel_power`` is as large again, mainly because
@@ -209,14 +213,15 @@ Unit                     Register groups                                        
                          addresses, clearing address, held word                                   valid, access terms
 ``u_cpower``             held bin, accumulators, corrections, entry spans, flags,  1,463   100    bin valid, decisions  0 to 1,028 a group
                          read port, verdict pass, segment read, table flags                       and new change flags
-``u_cpower``             result rows (release 1.0)                                 2,048   128    row write             7
+``u_cpower``             result rows (three banks from release 1.5)                3,072   192    row write             7
 ``u_regs``               shadow settings, both setting banks, counters, read data  224     17     host write, bank      0 to 1 in a sweep
                                                                                                   load, events
 ``u_bridge``             taken access and answer data, core side                   82      6      idle state, answer    0 in a sweep
 =======================  ========================================================  ======  =====  ====================  ===================
 
 Release 1.4 adds 283 gates over 4,018 flops to the 128 of the result rows, so 411 gates clock 6,066 of the core's
-flops. Eight of the new enables come from flops added for that purpose, each a registered form of a condition that
+flops. Release 1.5 adds the third bank's 64 row gates and eight gates of its measured flags and read port. Eight of the
+new enables of release 1.4 come from flops added for that purpose, each a registered form of a condition that
 was deeper: in ``channel_power`` the change flags of the correction delay line, the read-port refresh, the returned
 segment read, the checked table and the last pass step; in ``input_stage`` the spacing check, a cycle ahead; in
 ``core_regs`` the saturation of the overrun counter; in ``host_bridge`` the window decode, which the control side
