@@ -58,6 +58,41 @@ if {$step eq "global"} {
     # as after the tree. Each repair is routed incrementally.
     source flow/pin_nets.tcl
     set pin_nets [pin_nets_read $pin_net_file]
+
+    # An SRAM output is allowed 64 fF, and global routes read about a third of
+    # the coupling that extraction finds on its long nets (run 047: 20 fF on
+    # global routes, 70 fF at sign-off, for a load 244 um from the pin), so
+    # the repair below misses them. An output whose farthest load is over
+    # 150 um away drives a buffer placed beside its pin.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set far_outputs 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach driver [$inst getITerms] {
+            if {[$driver getIoType] ne "OUTPUT" || [$driver getNet] eq "NULL"} {
+                continue
+            }
+            lassign [$driver getAvgXY] found x y
+            set farthest 0
+            foreach load [[$driver getNet] getITerms] {
+                if {$load ne $driver} {
+                    lassign [$load getAvgXY] found load_x load_y
+                    set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+                }
+            }
+            if {$farthest > 150 * $dbu} {
+                incr far_outputs
+                insert_buffer -net [get_nets [[$driver getNet] getName]] -buffer_cell sg13g2_buf_2 \
+                    -buffer_name sram_out_buffer_$far_outputs -net_name sram_out_$far_outputs \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            }
+        }
+    }
+    puts "ROUTE SRAM outputs buffered beside their pins: $far_outputs"
+
     estimate_parasitics -global_routing
     repair_design -slew_margin 20 -cap_margin 20
     pin_nets_restore $pin_nets
