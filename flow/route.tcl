@@ -45,17 +45,6 @@ if {$step eq "global"} {
     load_stage 4_2_repair
     routing_layers
     set_false_path -hold -to [get_ports {vid_*}]
-
-    pin_access
-    global_route -congestion_iterations 100 \
-        -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
-
-    # --------------------------------------------------------------------------
-    # Repair on global routes
-    # --------------------------------------------------------------------------
-    # Routed wires load some drivers far more than placement showed, so slew
-    # and setup are repaired again, then hold, with the same moves and margins
-    # as after the tree. Each repair is routed incrementally.
     source flow/pin_nets.tcl
     set pin_nets [pin_nets_read $pin_net_file]
 
@@ -92,7 +81,21 @@ if {$step eq "global"} {
         }
     }
     puts "ROUTE SRAM outputs buffered beside their pins: $far_outputs"
+    set_placement_padding -global -left 1 -right 1
+    pin_nets_padding $pin_nets
+    detailed_placement
+    check_placement -verbose
 
+    pin_access
+    global_route -congestion_iterations 100 \
+        -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+
+    # --------------------------------------------------------------------------
+    # Repair on global routes
+    # --------------------------------------------------------------------------
+    # Routed wires load some drivers far more than placement showed, so slew
+    # and setup are repaired again, then hold, with the same moves and margins
+    # as after the tree. Each repair is routed incrementally.
     estimate_parasitics -global_routing
     repair_design -slew_margin 20 -cap_margin 20
     pin_nets_restore $pin_nets
