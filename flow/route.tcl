@@ -81,6 +81,29 @@ if {$step eq "global"} {
         }
     }
     puts "ROUTE SRAM outputs buffered beside their pins: $far_outputs"
+
+    # A clock gate's register branch whose pins span more than 500 um (half
+    # perimeter) gets sg13g2_inv_16 for its sg13g2_inv_8. Routed, such a
+    # branch carries about 0.16 pF of wire, and the inv_8 gave 159 ps at its
+    # farthest clock pin at the typical corner against the 150 ps limit (run
+    # 047's clk_gated_450, 658 um); the inv_16 gives 112 ps on the same wires.
+    set wide_branches 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_inv_8"} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set box [$net getTermBBox]
+        set span [expr {[$box dx] + [$box dy]}]
+        if {$span > 500 * $dbu} {
+            replace_cell [get_cells [$inst getName]] sg13g2_inv_16
+            incr wide_branches
+        }
+    }
+    puts "ROUTE clock branches over 500 um given sg13g2_inv_16: $wide_branches"
     set_placement_padding -global -left 1 -right 1
     pin_nets_padding $pin_nets
     detailed_placement
