@@ -3104,6 +3104,795 @@ module mannar_dif_tb;
   endtask
 
   // ==========================================================================
+  // Quiet stimulus
+  // ==========================================================================
+
+  // With I and Q at zero every stage carries zero power, so each east beat is
+  // known without the model (vid_data 0, the rate from THRESH alone, and the
+  // markers), and a channel-power result is its entry's BWCORR.
+  logic [7:0]  quiet_rate  = 8'h7F;
+  int          quiet_beats = 0;
+  int          east_count  = 0;
+  logic [25:0] east_beats  [0:255];
+  int          rule_errors = 0;
+
+  always @(negedge clk_fwd) begin
+    if (rst_core_n === 1'b1 && vid_valid === 1'b1) begin
+      east_beats[east_count % 256] = {vid_user, vid_rate, vid_data};
+      east_count++;
+    end
+  end
+
+  // Responses taken by the master
+  int write_responses = 0;
+  int read_responses  = 0;
+
+  always @(negedge host_clk) begin
+    if (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1) write_responses++;
+    if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1) read_responses++;
+  end
+
+  function automatic void quiet_plan_start(logic [31:0] settle);
+    logic [15:0] margin;
+    margin      = settle[15:0] >> settle[19:16];
+    quiet_rate  = (margin > 16'd127) ? 8'd127 : margin[7:0];
+    video_index = 0;
+    video_limit = 0;
+    sweep_total = 0;
+    east_count  = 0;
+  endfunction
+
+  function automatic void quiet_plan_sweep();
+    sweep_video_first[sweep_total] = video_limit;
+    sweep_video_count[sweep_total] = 0;
+    sweep_total++;
+  endfunction
+
+  function automatic void quiet_plan_beat(logic [1:0] user);
+    video_data[video_limit] = {6'd0, user, quiet_rate, 16'h0000};
+    video_limit++;
+    sweep_video_count[sweep_total - 1]++;
+  endfunction
+
+  task automatic quiet_beat(int spacing, logic [1:0] user);
+    repeat (spacing - 1) west_idle();
+    west_step();
+    if_tvalid = 1'b1;
+    if_tdata  = '0;
+    if_tuser  = user;
+    quiet_beats++;
+  endtask
+
+  // Buckets of the given length, and sweep_last on the last sample if asked
+  task automatic quiet_sweep(int samples, int bucket, int spacing, bit ends);
+    logic [1:0] user;
+    quiet_plan_sweep();
+    for (int n = 0; n < samples; n++) begin
+      user[0] = ((n + 1) % bucket == 0);
+      user[1] = ends && n == samples - 1;
+      quiet_plan_beat(user);
+      quiet_beat(spacing, user);
+    end
+  endtask
+
+  // Each rule test starts from a core reset, with every setting at its reset
+  // value and the counters at zero
+  task automatic rule_start(string what);
+    wait (!driver_busy);
+    ctrl_wait(20);
+    core_reset_pulse(4);
+    sweeps_since_reset = 0;
+    ctrl_wait(4);
+    wait_clearing_done();
+    quiet_plan_start(32'h0000_0100);
+    rule_errors = error_count;
+    note({what, ": started from a core reset"});
+  endtask
+
+  task automatic rule_end(string what);
+    ctrl_wait(20);
+    if (video_index != video_limit)
+      report_error($sformatf("%s: %0d east beats, expected %0d", what, video_index, video_limit));
+    note($sformatf("%s: %0d errors", what, error_count - rule_errors));
+  endtask
+
+  task automatic await_sweeps(int count, string what);
+    poll_register(ADDR_SWEEP_COUNT, 32'(count), MASK_COUNT, 400, what);
+  endtask
+
+  task automatic expect_field(logic [15:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      report_error($sformatf("%s 0x%0h, expected 0x%0h", what, data & mask, expected & mask));
+  endtask
+
+  // ==========================================================================
+  // Segment tables of the rule tests
+  // ==========================================================================
+
+  logic [31:0] table_words [0:127];
+  logic [31:0] outcome     [0:3][0:33];
+
+  function automatic void table_clear();
+    foreach (table_words[i]) table_words[i] = 32'h0;
+  endfunction
+
+  function automatic void table_entry(int entry, int start, int stop, logic [15:0] bwcorr, logic [15:0] limit);
+    table_words[2 * entry]     = 32'(start) | (32'(stop) << 10) | (32'h1 << 28);
+    table_words[2 * entry + 1] = {limit, bwcorr};
+  endfunction
+
+  // Only the words that differ from the bench's record of the SRAM are written
+  task automatic table_write();
+    for (int i = 0; i < 128; i++) begin
+      if (table_words[i] !== segment_data[i]) begin
+        write_register(ADDR_SEGMENT + 16'(4 * i), table_words[i]);
+        segment_data[i] = table_words[i];
+      end
+    end
+  endtask
+
+  // RESULT words, ACLR_FAIL and MASK_FAIL of a sweep of bin_count bins with
+  // zero power, for tables of absolute limits in order
+  function automatic void quiet_outcome(int slot, int bin_count);
+    logic [15:0] value [64];
+    bit          fail  [64];
+    bit          ended;
+    logic [31:0] low;
+    logic [31:0] high;
+    int          entry;
+
+    for (int list = 0; list < 2; list++) begin
+      ended = 1'b0;
+      for (int i = 0; i < 32; i++) begin
+        entry        = 32 * list + i;
+        low          = table_words[2 * entry];
+        high         = table_words[2 * entry + 1];
+        value[entry] = 16'h0;
+        fail[entry]  = 1'b0;
+        if (!low[28]) ended = 1'b1;
+        if (ended) continue;
+        if (int'(low[9:0]) < bin_count) begin
+          value[entry] = high[15] ? 16'h0 : high[15:0];
+          fail[entry]  = value[entry] > high[31:16];
+        end else begin
+          fail[entry] = 1'b1;
+        end
+      end
+    end
+    for (int w = 0; w < 32; w++) outcome[slot][w] = {value[2 * w + 1], value[2 * w]};
+    for (int i = 0; i < 32; i++) begin
+      outcome[slot][32][i] = fail[i];
+      outcome[slot][33][i] = fail[32 + i];
+    end
+  endfunction
+
+  task automatic outcome_check(int slot, bit all_words, string what);
+    logic [31:0] data;
+    for (int w = 0; w < 32; w++) begin
+      if (!all_words && w != 0 && w != 1 && w != 16) continue;
+      read_register(ADDR_RESULT + 16'(4 * w), data);
+      if (data !== outcome[slot][w])
+        report_error($sformatf("%s: RESULT[%0d] 0x%08h, expected 0x%08h", what, w, data, outcome[slot][w]));
+    end
+    read_register(ADDR_ACLR_FAIL, data);
+    if (data !== outcome[slot][32])
+      report_error($sformatf("%s: ACLR_FAIL 0x%08h, expected 0x%08h", what, data, outcome[slot][32]));
+    read_register(ADDR_MASK_FAIL, data);
+    if (data !== outcome[slot][33])
+      report_error($sformatf("%s: MASK_FAIL 0x%08h, expected 0x%08h", what, data, outcome[slot][33]));
+  endtask
+
+  // ==========================================================================
+  // Test: overrun of a sweep's last sample
+  // ==========================================================================
+
+  // Sweep 1 takes bank 1 and ends at once, while sweep 0 still holds bank 0,
+  // which the next sweep needs, so the early beat comes with the start blocked
+  task automatic blocked_start_overrun();
+    string       what;
+    logic [31:0] data;
+
+    what = "overrun while the start is blocked";
+    rule_start(what);
+    write_register(ADDR_RBW, 32'h0000_0010);
+
+    // Expected east beats
+    quiet_plan_sweep();
+    repeat (7) quiet_plan_beat(2'b00);
+    quiet_plan_beat(2'b10);
+    quiet_plan_sweep();
+    quiet_plan_beat(2'b11);
+    quiet_plan_sweep();
+    quiet_plan_beat(2'b00);
+    quiet_plan_beat(2'b10);
+
+    // Sweeps 0 and 1, the early beat, then the next sweep
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    for (int n = 0; n < 8; n++) quiet_beat(16, (n == 7) ? 2'b10 : 2'b00);
+    quiet_beat(16, 2'b10);
+    quiet_beat(8, 2'b01);
+    quiet_beat(200, 2'b00);
+    quiet_beat(16, 2'b10);
+    west_idle();
+    write_register(ADDR_CTRL, 32'h0);
+    await_sweeps(3, what);
+
+    read_register(ADDR_OVERRUN_COUNT, data);
+    if ((data & MASK_COUNT) !== 32'h1)
+      report_error($sformatf("%s: OVERRUN_COUNT %0d, expected 1", what, data & MASK_COUNT));
+    read_register(ADDR_IRQ_STATUS, data);
+    if (data[IRQ_OVERRUN] !== 1'b1) report_error({what, ": IRQ_STATUS.OVERRUN 0, expected 1"});
+    if (data[IRQ_LATE] !== 1'b0) report_error({what, ": IRQ_STATUS.LATE 1, expected 0"});
+    if (east_count < 9)
+      report_error($sformatf("%s: %0d east beats, sweep 1's beat missing", what, east_count));
+    else if (east_beats[8][25:24] !== 2'b11)
+      report_error($sformatf("%s: vid_user %0d on sweep 1's east beat, expected 3", what, east_beats[8][25:24]));
+    expect_field(ADDR_STATUS, MASK_STATUS, 32'h0, {what, ": STATUS"});
+    rule_end(what);
+  endtask
+
+  // The CTRL write lands between the last sample and a beat C cycles later,
+  // so that beat would be an overrun if sweeps still ran back to back
+  task automatic enable_cleared(bit with_single);
+    string       what;
+    logic [31:0] data;
+    bit          last_sent;
+    bit          early_sent;
+
+    what = with_single ? "CTRL write of SINGLE alone after the last sample" :
+           "CTRL write clearing ENABLE after the last sample";
+    rule_start(what);
+    write_register(ADDR_RBW, 32'h0000_0080);
+    quiet_plan_sweep();
+    quiet_plan_beat(2'b00);
+    quiet_plan_beat(2'b00);
+    quiet_plan_beat(2'b10);
+    quiet_plan_sweep();
+    quiet_plan_beat(2'b00);
+    quiet_plan_beat(2'b10);
+
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    last_sent  = 1'b0;
+    early_sent = 1'b0;
+    fork
+      begin
+        quiet_beat(128, 2'b00);
+        quiet_beat(128, 2'b00);
+        quiet_beat(128, 2'b10);
+        last_sent = 1'b1;
+        quiet_beat(100, 2'b01);
+        early_sent = 1'b1;
+        quiet_beat(128, 2'b00);
+        quiet_beat(128, 2'b10);
+        west_idle();
+      end
+      begin
+        wait (last_sent);
+        if (with_single) begin
+          write_register(ADDR_CTRL, CTRL_SINGLE);
+        end else begin
+          write_register(ADDR_CTRL, 32'h0);
+          write_register(ADDR_CTRL, CTRL_ENABLE);
+        end
+        if (early_sent) report_error({what, ": the CTRL write was answered after the early beat"});
+      end
+    join
+    if (!with_single) write_register(ADDR_CTRL, 32'h0);
+    await_sweeps(2, what);
+
+    read_register(ADDR_OVERRUN_COUNT, data);
+    if ((data & MASK_COUNT) !== 32'h0)
+      report_error($sformatf("%s: OVERRUN_COUNT %0d, expected 0", what, data & MASK_COUNT));
+    read_register(ADDR_IRQ_STATUS, data);
+    if (data[IRQ_LATE] !== 1'b1) report_error({what, ": IRQ_STATUS.LATE 0, expected 1"});
+    if (data[IRQ_OVERRUN] !== 1'b0) report_error({what, ": IRQ_STATUS.OVERRUN 1, expected 0"});
+    if (east_count >= 3 && east_beats[2][25:24] !== 2'b10)
+      report_error($sformatf("%s: vid_user %0d on the last east beat of the first sweep, expected 2", what,
+                             east_beats[2][25:24]));
+    expect_field(ADDR_STATUS, MASK_STATUS, 32'h0, {what, ": STATUS"});
+    expect_field(ADDR_CTRL, MASK_CTRL, 32'h0, {what, ": CTRL"});
+    rule_end(what);
+  endtask
+
+  task automatic overrun_rules();
+    blocked_start_overrun();
+    enable_cleared(1'b0);
+    enable_cleared(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: RESULT of the last completed sweep
+  // ==========================================================================
+
+  // The table changes between sweeps A and C, so that their results and
+  // verdicts differ in every word read
+  task automatic result_hold();
+    string what;
+
+    what = "RESULT hold";
+    rule_start(what);
+    table_clear();
+    for (int e = 0; e < 4; e++) table_entry(e, e, e, 16'h1100 * 16'(e + 1), (e == 1) ? 16'h1000 : 16'hFFFF);
+    table_entry(32, 0, 3, 16'h0A00, 16'h0900);
+    table_write();
+    quiet_outcome(0, 6);
+
+    // Sweep A, with channel power
+    write_register(ADDR_CPOWER, 32'h1);
+    write_register(ADDR_CTRL, CTRL_SINGLE);
+    quiet_sweep(6, 1, 4, 1'b1);
+    west_idle();
+    await_sweeps(1, {what, ", sweep A"});
+    outcome_check(0, 1'b1, {what, ", sweep A completed"});
+
+    // Sweep B, without
+    write_register(ADDR_CPOWER, 32'h0);
+    write_register(ADDR_CTRL, CTRL_SINGLE);
+    quiet_sweep(3, 1, 4, 1'b1);
+    west_idle();
+    await_sweeps(2, {what, ", sweep B"});
+    outcome_check(0, 1'b0, {what, ", sweep B without channel power completed"});
+
+    // Sweep C, on bank 0 again, held before its last sample
+    table_clear();
+    for (int e = 0; e < 4; e++) table_entry(e, e, e, 16'h0500 + 16'h0100 * 16'(e), (e == 2) ? 16'h0600 : 16'hFFFF);
+    table_entry(32, 0, 3, 16'h0300, 16'h0900);
+    table_write();
+    quiet_outcome(1, 4);
+    write_register(ADDR_CPOWER, 32'h1);
+    write_register(ADDR_CTRL, CTRL_SINGLE);
+    quiet_sweep(3, 1, 4, 1'b0);
+    west_idle();
+    repeat (200) @(posedge clk_fwd);
+    #(CTRL_DRIVE_NS);
+    outcome_check(0, 1'b0, {what, ", sweep C running"});
+    expect_field(ADDR_STATUS, 32'h1 << STATUS_ACTIVE, 32'h1 << STATUS_ACTIVE, {what, ": STATUS.ACTIVE in sweep C"});
+    expect_field(ADDR_SWEEP_COUNT, MASK_COUNT, 32'h2, {what, ": SWEEP_COUNT in sweep C"});
+
+    // Last sample of sweep C
+    quiet_plan_beat(2'b11);
+    quiet_beat(8, 2'b11);
+    west_idle();
+    await_sweeps(3, {what, ", sweep C"});
+    outcome_check(1, 1'b1, {what, ", sweep C completed"});
+    rule_end(what);
+  endtask
+
+  // Sweep 2 fills bank 0 while the verdict pass of sweep 1 runs. A RESULT
+  // read must give the last completed sweep on either side of it, so each read
+  // is judged against the SWEEP_COUNT reads just before and after it.
+  task automatic result_backtoback();
+    string       what;
+    logic [31:0] data;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] words [2];
+    logic [31:0] expected_before;
+    logic [31:0] expected_after;
+    int          indices [2];
+    int          misses;
+    int          window_pairs;
+    int          reads;
+    bit          second_done;
+    bit          third_begun;
+
+    what = "RESULT in back-to-back sweeps";
+    rule_start(what);
+    table_clear();
+    for (int e = 0; e < 30; e++) table_entry(e, e, e, 16'h0100 * 16'(e + 1), 16'hFFFF);
+    table_write();
+    quiet_outcome(0, 30);
+    quiet_outcome(1, 20);
+    quiet_outcome(2, 30);
+    indices = '{5, 9};
+
+    write_register(ADDR_CPOWER, 32'h1);
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    second_done = 1'b0;
+    third_begun = 1'b0;
+    misses      = 0;
+    window_pairs      = 0;
+    reads       = 0;
+    fork
+      begin
+        quiet_sweep(30, 1, 4, 1'b1);
+        quiet_sweep(120, 6, 4, 1'b1);
+        second_done = 1'b1;
+        quiet_plan_sweep();
+        quiet_plan_beat(2'b01);
+        quiet_beat(4, 2'b01);
+        third_begun = 1'b1;
+        for (int n = 1; n < 30; n++) begin
+          quiet_plan_beat((n == 29) ? 2'b11 : 2'b01);
+          quiet_beat(4, (n == 29) ? 2'b11 : 2'b01);
+        end
+        west_idle();
+      end
+      begin
+        wait (second_done);
+        read_register(ADDR_SWEEP_COUNT, count_before);
+        for (int i = 0; i < 200 && (count_before & MASK_COUNT) < 3; i++) begin
+          read_register(ADDR_RESULT + 16'(4 * indices[0]), words[0]);
+          read_register(ADDR_RESULT + 16'(4 * indices[1]), words[1]);
+          read_register(ADDR_SWEEP_COUNT, count_after);
+          count_before &= MASK_COUNT;
+          count_after  &= MASK_COUNT;
+          if (third_begun && count_before == 1 && count_after == 1) window_pairs++;
+          for (int k = 0; k < 2; k++) begin
+            reads++;
+            expected_before = (count_before == 0) ? 32'h0 : outcome[count_before - 1][indices[k]];
+            expected_after  = (count_after == 0) ? 32'h0 : outcome[count_after - 1][indices[k]];
+            if (words[k] !== expected_before && words[k] !== expected_after) begin
+              misses++;
+              report_error($sformatf("%s: RESULT[%0d] 0x%08h between SWEEP_COUNT %0d and %0d, expected 0x%08h (sweep %0d, the last completed)",
+                                     what, indices[k], words[k], count_before, count_after, expected_before,
+                                     count_before - 1));
+            end
+          end
+          count_before = count_after;
+        end
+      end
+    join
+    write_register(ADDR_CTRL, 32'h0);
+    await_sweeps(3, what);
+    note($sformatf("%s: %0d RESULT reads, %0d pairs while sweep 2 ran with sweep 0 the last completed, %0d wrong",
+                   what, reads, window_pairs, misses));
+    if (window_pairs == 0)
+      report_error({what, ": no read pair fell in the verdict pass of sweep 1 after sweep 2 began"});
+    read_register(ADDR_IRQ_STATUS, data);
+    if (data[IRQ_LATE] !== 1'b0) report_error({what, ": IRQ_STATUS.LATE set, a sweep start was blocked"});
+    outcome_check(2, 1'b1, {what, ", sweep 2 completed"});
+    rule_end(what);
+  endtask
+
+  // ==========================================================================
+  // Test: POINT_COUNT of the last completed sweep
+  // ==========================================================================
+
+  task automatic point_count_rules();
+    string       what;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] points;
+    logic [31:0] count;
+    logic [31:0] fails;
+    logic [31:0] values [$];
+    int          misses;
+    int          active_reads;
+    int          settled;
+    int          shorter_first;
+    int          expected;
+    int          previous;
+    int          start_beats;
+
+    // Sweep of ten points, then one of 30 with channel power
+    what = "POINT_COUNT before completion";
+    rule_start(what);
+    table_clear();
+    for (int e = 0; e < 30; e++) begin
+      table_entry(e, e, e, 16'h0, 16'hFFFF);
+      table_entry(32 + e, e, e, 16'h0, 16'hFFFF);
+    end
+    table_write();
+    write_register(ADDR_CTRL, CTRL_SINGLE);
+    quiet_sweep(10, 1, 4, 1'b1);
+    west_idle();
+    await_sweeps(1, what);
+    expect_field(ADDR_POINT_COUNT, MASK_POINT_COUNT, 32'd10, {what, ": POINT_COUNT after the first sweep"});
+
+    write_register(ADDR_CPOWER, 32'h1);
+    write_register(ADDR_CTRL, CTRL_SINGLE);
+    quiet_sweep(30, 1, 4, 1'b1);
+    west_idle();
+    misses       = 0;
+    active_reads = 0;
+    settled      = 0;
+    read_register(ADDR_STATUS, status_before);
+    for (int i = 0; i < 80 && settled < 2; i++) begin
+      read_register(ADDR_POINT_COUNT, points);
+      read_register(ADDR_STATUS, status_after);
+      points &= MASK_POINT_COUNT;
+      if (status_after[STATUS_ACTIVE]) active_reads++;
+      else settled++;
+      if (status_after[STATUS_ACTIVE] && points != 10) begin
+        misses++;
+        report_error($sformatf("%s: POINT_COUNT %0d while a later STATUS read showed ACTIVE 1, expected 10", what,
+                               points));
+      end else if (!status_before[STATUS_ACTIVE] && points != 30) begin
+        misses++;
+        report_error($sformatf("%s: POINT_COUNT %0d after STATUS showed the sweep completed, expected 30", what,
+                               points));
+      end else if (points != 10 && points != 30) begin
+        misses++;
+        report_error($sformatf("%s: POINT_COUNT %0d, expected 10 or 30", what, points));
+      end
+      status_before = status_after;
+    end
+    note($sformatf("%s: %0d reads with the sweep active, %0d wrong", what, active_reads, misses));
+    if (active_reads == 0) report_error({what, ": no read fell before the sweep completed"});
+    if (settled < 2) report_error({what, ": the sweep did not complete"});
+    expect_field(ADDR_POINT_COUNT, MASK_POINT_COUNT, 32'd30, {what, ": POINT_COUNT after completion"});
+    rule_end(what);
+
+    // A sweep of 24 points with channel power followed at once by one of 3
+    // points without. ACLR_FAIL changes when the first one's verdict pass
+    // ends, which tells which sweep completed first.
+    what = "POINT_COUNT of the sweep completed last";
+    note({what, ": started"});
+    rule_errors = error_count;
+    quiet_plan_start(32'h0000_0100);
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    start_beats = quiet_beats;
+    fork
+      begin
+        quiet_sweep(24, 1, 4, 1'b1);
+        quiet_sweep(3, 1, 4, 1'b1);
+        west_idle();
+      end
+      begin
+        wait (quiet_beats > start_beats);
+        write_register(ADDR_CPOWER, 32'h0);
+        if (quiet_beats >= start_beats + 24) report_error({what, ": CPOWER was written after the first sweep ended"});
+        wait (quiet_beats >= start_beats + 27);
+        count = 0;
+        for (int i = 0; i < 200 && count < 4; i++) begin
+          read_register(ADDR_SWEEP_COUNT, count);
+          count &= MASK_COUNT;
+          values.push_back(count);
+          read_register(ADDR_ACLR_FAIL, fails);
+          values.push_back(fails);
+          read_register(ADDR_POINT_COUNT, points);
+          values.push_back(points & MASK_POINT_COUNT);
+        end
+      end
+    join
+    write_register(ADDR_CTRL, 32'h0);
+    await_sweeps(4, what);
+
+    // Order of completion, then the value each POINT_COUNT read may show
+    shorter_first = 0;
+    for (int i = 0; i + 1 < values.size(); i += 3)
+      if (values[i] == 3 && values[i + 1] == 32'h0) shorter_first = 1;
+    previous = 0;
+    for (int i = 0; i + 5 < values.size(); i += 3) begin
+      expected = 30;
+      if (values[i + 3] == 3) expected = shorter_first ? 3 : 24;
+      if (values[i + 3] == 4) expected = shorter_first ? 24 : 3;
+      previous = 30;
+      if (values[i] == 3) previous = shorter_first ? 3 : 24;
+      if (values[i] == 4) previous = shorter_first ? 24 : 3;
+      if (values[i + 2] != 32'(expected) && values[i + 2] != 32'(previous)) begin
+        if (expected == previous)
+          report_error($sformatf("%s: POINT_COUNT %0d between SWEEP_COUNT %0d and %0d, expected %0d", what,
+                                 values[i + 2], values[i], values[i + 3], previous));
+        else
+          report_error($sformatf("%s: POINT_COUNT %0d between SWEEP_COUNT %0d and %0d, expected %0d or %0d",
+                                 what, values[i + 2], values[i], values[i + 3], previous, expected));
+      end
+    end
+    if (shorter_first) note({what, ": the sweep without channel power completed first"});
+    else note({what, ": the sweep without channel power completed last"});
+    expect_field(ADDR_POINT_COUNT, MASK_POINT_COUNT, shorter_first ? 32'd24 : 32'd3,
+                 {what, ": POINT_COUNT after both sweeps"});
+    read_register(ADDR_IRQ_STATUS, fails);
+    if (fails[IRQ_LATE] !== 1'b0) report_error({what, ": IRQ_STATUS.LATE set, a sweep start was blocked"});
+    rule_end(what);
+  endtask
+
+  // ==========================================================================
+  // Test: short core resets at the bridge
+  // ==========================================================================
+
+  longint reset_rise_edge;
+
+  // rst_core_n low for width ns from offset ns after the next clk_ctrl edge
+  task automatic short_core_reset(real offset, real width);
+    @(posedge host_clk);
+    #(offset);
+    rst_core_n = 1'b0;
+    #(width);
+    rst_core_n = 1'b1;
+    reset_rise_edge = ctrl_cycle;
+  endtask
+
+  // The reset is placed after the edge at which the slave passes the access
+  // to the bridge, the edge after its handshake
+  task automatic inflight_access(bit write, real offset, real width, output logic [1:0] response,
+                                 output int responses);
+    logic [31:0] data;
+    bit          dropped;
+    int          responses_before;
+
+    responses_before = write ? write_responses : read_responses;
+    fork
+      begin
+        if (write) axi_write(ADDR_VBW, 32'h0000_1234, 4'hF, response, dropped);
+        else axi_read(ADDR_VBW, data, response, dropped);
+      end
+      begin
+        if (write) @(write_data_taken);
+        else @(read_address_taken);
+        short_core_reset(offset, width);
+      end
+    join
+    ctrl_wait(6);
+    if (dropped) response = 2'b11;
+    responses = (write ? write_responses : read_responses) - responses_before;
+  endtask
+
+  // A read whose handshake is at the second clk_ctrl edge after rst_core_n
+  // rises, the first one decided after the SLVERR window
+  task automatic read_after_short_reset(real offset, real width, output bit served, output longint taken);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+    int          edges;
+
+    edges = 0;
+    while (real'(edges + 1) * period_ctrl_ns <= offset + width) edges++;
+    fork
+      short_core_reset(offset, width);
+      begin
+        repeat (edges) @(posedge host_clk);
+        axi_read(ADDR_ID, data, response, dropped);
+      end
+    join
+    taken  = read_address_edge - reset_rise_edge;
+    served = !dropped && response === RESP_OKAY && data === ID_VALUE;
+  endtask
+
+  task automatic inflight_resets();
+    string       what;
+    string       place;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          responses;
+    int          write_misses;
+    int          read_misses;
+    int          served_misses;
+    int          trials;
+    bit          served;
+    longint      taken;
+    real         offset;
+    real         width;
+
+    what = "access in flight at a short core reset";
+    if (clk_sel_state[CLK_SEL_SOURCE]) select_clock(1'b0);
+    rule_start(what);
+    write_misses  = 0;
+    read_misses   = 0;
+    served_misses = 0;
+    trials        = 0;
+    for (int w = 0; w < 2; w++) begin
+      for (int step = 0; step < 32; step++) begin
+        offset = 0.5 * step;
+        width  = (w == 0) ? 16.0 : 20.0;
+        place  = $sformatf("rst_core_n low %0.1f ns after the request edge for %0.1f ns", offset, width);
+        trials++;
+
+        // Write
+        write_register(ADDR_VBW, 32'h0000_5555);
+        inflight_access(1'b1, offset, width, response, responses);
+        wait_clearing_done();
+        read_register(ADDR_VBW, data);
+        if (response !== RESP_SLVERR || (data & MASK_VBW) !== 32'h8000) begin
+          write_misses++;
+          note($sformatf("miss: write in flight, %s: %s, VBW 0x%04h, expected SLVERR and 0x8000", place,
+                         response_name(response), data & MASK_VBW));
+        end
+        if (responses != 1)
+          report_error($sformatf("%s: write with %s got %0d responses, expected 1", what, place, responses));
+
+        // Read
+        inflight_access(1'b0, offset, width, response, responses);
+        if (response !== RESP_SLVERR) begin
+          read_misses++;
+          note($sformatf("miss: read in flight, %s: %s, expected SLVERR", place, response_name(response)));
+        end
+        if (responses != 1)
+          report_error($sformatf("%s: read with %s got %0d responses, expected 1", what, place, responses));
+
+        // First access after the window
+        read_after_short_reset(offset, width, served, taken);
+        if (taken != 2) begin
+          report_error($sformatf("%s: read aimed at control edge 2 after rst_core_n rose was taken at edge %0d (%s)",
+                                 what, taken, place));
+        end else if (!served) begin
+          served_misses++;
+          note($sformatf("miss: read taken at control edge 2 after a short core reset (%s) not served", place));
+        end
+      end
+    end
+    wait_clearing_done();
+    note($sformatf("%s: %0d placements, %0d writes and %0d reads missed, %0d reads after the window not served",
+                   what, trials, write_misses, read_misses, served_misses));
+    if (write_misses > 0)
+      report_error($sformatf("write in flight at a short core reset: %0d of %0d placements not SLVERR with VBW 0x8000",
+                             write_misses, trials));
+    if (read_misses > 0)
+      report_error($sformatf("read in flight at a short core reset: %0d of %0d placements not SLVERR", read_misses,
+                             trials));
+    if (served_misses > 0)
+      report_error($sformatf("read after a short core reset: %0d of %0d placements not served at control edge 2",
+                             served_misses, trials));
+    rule_end(what);
+  endtask
+
+  // A trace read waits in a clearing pass while rst_core_n pulses low for
+  // less than a clk_ctrl period near an edge
+  localparam int WAITING_BOUND = 10;
+
+  task automatic waiting_access_trial(real width, real lead);
+    string       what;
+    string       side;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+    bit          waited;
+    bit          hung;
+    int          responses_before;
+
+    side = (lead < 0.0) ? "before" : "after";
+    what = $sformatf("core access waiting at a %0.1f ns core reset %0.1f ns %s a clk_ctrl edge", width,
+                     (lead < 0.0) ? -lead : lead, side);
+    write_register(ADDR_CTRL, CTRL_CLEAR);
+    responses_before = read_responses;
+    waited = 1'b0;
+    hung   = 1'b0;
+    fork
+      axi_read(ADDR_TRACE + 16'd80, data, response, dropped);
+      begin
+        @(read_address_taken);
+        ctrl_wait(6);
+        waited = read_request && s_axil_rvalid !== 1'b1;
+        @(posedge host_clk);
+        #(period_ctrl_ns + lead);
+        rst_core_n = 1'b0;
+        #(width);
+        rst_core_n = 1'b1;
+        for (int i = 0; i < WAITING_BOUND && read_request; i++) @(posedge host_clk);
+        if (read_request) begin
+          hung = 1'b1;
+          report_error($sformatf("%s: no response within %0d clk_ctrl edges", what, WAITING_BOUND));
+          @(posedge host_clk);
+          #(3.0);
+          rst_ctrl_n = 1'b0;
+          repeat (4) @(posedge host_clk);
+          #(5.0);
+          rst_ctrl_n = 1'b1;
+        end
+      end
+    join
+    ctrl_wait(6);
+    if (!waited) report_error({what, ": the read was answered before the reset"});
+    if (!hung) begin
+      if (dropped || response !== RESP_SLVERR)
+        report_error($sformatf("%s: %s, expected SLVERR", what, response_name(response)));
+      if (read_responses - responses_before != 1)
+        report_error($sformatf("%s: %0d responses, expected 1", what, read_responses - responses_before));
+    end
+    read_expect(ADDR_ID, RESP_OKAY, data);
+    if (data !== ID_VALUE) report_error($sformatf("%s: next read of ID returned 0x%08h", what, data));
+    wait_clearing_done();
+  endtask
+
+  task automatic waiting_access_resets();
+    string what;
+    real   leads  [6];
+    real   widths [2];
+
+    what   = "core access waiting at a short core reset";
+    leads  = '{-0.2, -0.1, 0.1, 0.2, 5.0, 11.0};
+    widths = '{5.0, 12.0};
+    rule_start(what);
+    foreach (widths[w])
+      foreach (leads[l]) waiting_access_trial(widths[w], leads[l]);
+    rule_end(what);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3166,6 +3955,14 @@ module mannar_dif_tb;
         events_switch_resets();
         events_test_mode();
       end
+
+      // Rule tests after the run's own case
+      if (test_name == "overrun") overrun_rules();
+      if (test_name == "cpower") result_hold();
+      if (test_name == "backtoback") result_backtoback();
+      if (test_name == "traces") point_count_rules();
+      if (test_name == "general") inflight_resets();
+      if (test_name == "resets") waiting_access_resets();
     end
 
     // Verdict, after every queued report is out
