@@ -1100,6 +1100,11 @@ module mannar_dif_tb;
   // control edges after its address handshake
   localparam int AT_ONCE_EDGES = 3;
 
+  // SLVERR window of a core reset, in control edges counted at DECODE: from
+  // the third edge after rst_core_n falls to the fourth after it rises
+  localparam int WINDOW_FIRST_EDGE = 3;
+  localparam int WINDOW_LAST_EDGE  = 4;
+
   // After an OKAY CLK_SEL write naming the other source, the bench makes no
   // core access until CLK_STATUS shows that source running alone. Accesses
   // aimed into the settle window on purpose set early_access.
@@ -2511,10 +2516,10 @@ module mannar_dif_tb;
 
   // Reads around the end of the SLVERR window of a core reset. The slave decides
   // a read at the edge after it takes the address, and the window lasts until
-  // the second control edge after rst_core_n rises, so a read taken at the first
-  // edge after the rise is refused and one taken at the second is served. In
-  // test mode the window ends with the pin, and only a read decided before the
-  // rise is refused.
+  // the fourth control edge after rst_core_n rises, so a read taken at the third
+  // edge after the rise is refused and one taken at the fourth is served. Test
+  // mode bypasses the reset synchronizer but keeps the two stages behind it, so
+  // the window ends two edges sooner.
   task automatic core_reset_window();
     longint      release_edge;
     longint      taken;
@@ -2526,7 +2531,7 @@ module mannar_dif_tb;
     int          refused;
     int          last_refused;
 
-    last_refused = test_mode ? -1 : 1;
+    last_refused = test_mode ? 1 : WINDOW_LAST_EDGE - 1;
     served  = 0;
     refused = 0;
     for (int lead = 1; lead <= 4; lead++) begin
@@ -2534,8 +2539,13 @@ module mannar_dif_tb;
       #(3.0);
       rst_core_n = 1'b0;
       repeat (6) @(posedge host_clk);
+
+      // Address handshakes at edges 1 to 4 after the rise
       fork
-        axi_read(ADDR_ID, data, response, dropped);
+        begin
+          repeat (2) @(posedge host_clk);
+          axi_read(ADDR_ID, data, response, dropped);
+        end
         begin
           repeat (lead) @(posedge host_clk);
           #(5.0);
@@ -2812,14 +2822,17 @@ module mannar_dif_tb;
         reset_edge = ctrl_cycle;
       end
     join
+
+    // The bridge ends the read at the window's first edge, and the response
+    // then takes as long as one refused at DECODE
     ended_edges = read_done_edge - reset_edge;
     if (!waited) report_error({what, ": core read answered while the core clock was stopped"});
     if (dropped || response !== RESP_SLVERR || data !== 0)
       report_error($sformatf("%s: core read across rst_core_n gave %s, 0x%08h, expected SLVERR", what,
                              response_name(response), data));
-    else if (ended_edges > AT_ONCE_EDGES + 1)
+    else if (ended_edges != WINDOW_FIRST_EDGE + AT_ONCE_EDGES)
       report_error($sformatf("%s: core read ended %0d control edges after rst_core_n fell, expected %0d", what,
-                             ended_edges, AT_ONCE_EDGES + 1));
+                             ended_edges, WINDOW_FIRST_EDGE + AT_ONCE_EDGES));
 
     // CLK_SEL write naming clk_a, taken in core reset
     write_clk_sel(1'b0, 1'b1);
@@ -3722,7 +3735,7 @@ module mannar_dif_tb;
     responses = (write ? write_responses : read_responses) - responses_before;
   endtask
 
-  // A read whose handshake is at the second clk_ctrl edge after rst_core_n
+  // A read whose handshake is at the fourth clk_ctrl edge after rst_core_n
   // rises, the first one decided after the SLVERR window
   task automatic read_after_short_reset(real offset, real width, output bit served, output longint taken);
     logic [31:0] data;
@@ -3735,7 +3748,7 @@ module mannar_dif_tb;
     fork
       short_core_reset(offset, width);
       begin
-        repeat (edges) @(posedge host_clk);
+        repeat (edges + WINDOW_LAST_EDGE - 2) @(posedge host_clk);
         axi_read(ADDR_ID, data, response, dropped);
       end
     join
@@ -3796,12 +3809,13 @@ module mannar_dif_tb;
 
         // First access after the window
         read_after_short_reset(offset, width, served, taken);
-        if (taken != 2) begin
-          report_error($sformatf("%s: read aimed at control edge 2 after rst_core_n rose was taken at edge %0d (%s)",
-                                 what, taken, place));
+        if (taken != WINDOW_LAST_EDGE) begin
+          report_error($sformatf("%s: read aimed at control edge %0d after rst_core_n rose was taken at edge %0d (%s)",
+                                 what, WINDOW_LAST_EDGE, taken, place));
         end else if (!served) begin
           served_misses++;
-          note($sformatf("miss: read taken at control edge 2 after a short core reset (%s) not served", place));
+          note($sformatf("miss: read taken at control edge %0d after a short core reset (%s) not served",
+                         WINDOW_LAST_EDGE, place));
         end
       end
     end
@@ -3815,8 +3829,8 @@ module mannar_dif_tb;
       report_error($sformatf("read in flight at a short core reset: %0d of %0d placements not SLVERR", read_misses,
                              trials));
     if (served_misses > 0)
-      report_error($sformatf("read after a short core reset: %0d of %0d placements not served at control edge 2",
-                             served_misses, trials));
+      report_error($sformatf("read after a short core reset: %0d of %0d placements not served at control edge %0d",
+                             served_misses, trials, WINDOW_LAST_EDGE));
     rule_end(what);
   endtask
 
