@@ -3409,10 +3409,77 @@ module mannar_dif_tb;
     rule_end(what);
   endtask
 
+  // SINGLE written during the sweep stays pending, so the CTRL write that
+  // clears ENABLE after the last sample leaves the run back to back, and the
+  // early beat is an overrun of that sample
+  task automatic enable_cleared_single_pending();
+    string       what;
+    logic [31:0] data;
+    bit          first_sent;
+    bit          last_sent;
+    bit          early_sent;
+
+    what = "CTRL write clearing ENABLE after the last sample with a single sweep pending";
+    rule_start(what);
+    write_register(ADDR_RBW, 32'h0000_0080);
+    quiet_plan_sweep();
+    quiet_plan_beat(2'b00);
+    quiet_plan_beat(2'b00);
+    quiet_plan_beat(2'b11);
+    quiet_plan_sweep();
+    quiet_plan_beat(2'b00);
+    quiet_plan_beat(2'b10);
+
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    first_sent = 1'b0;
+    last_sent  = 1'b0;
+    early_sent = 1'b0;
+    fork
+      begin
+        quiet_beat(128, 2'b00);
+        first_sent = 1'b1;
+        quiet_beat(128, 2'b00);
+        quiet_beat(128, 2'b10);
+        last_sent = 1'b1;
+        quiet_beat(100, 2'b01);
+        early_sent = 1'b1;
+        quiet_beat(128, 2'b00);
+        quiet_beat(128, 2'b10);
+        west_idle();
+      end
+      begin
+        wait (first_sent);
+        write_register(ADDR_CTRL, CTRL_ENABLE | CTRL_SINGLE);
+        expect_field(ADDR_CTRL, MASK_CTRL, CTRL_ENABLE | CTRL_SINGLE, {what, ": CTRL in the first sweep"});
+        if (last_sent) report_error({what, ": SINGLE was written after the last sample"});
+        wait (last_sent);
+        write_register(ADDR_CTRL, 32'h0);
+        if (early_sent) report_error({what, ": the CTRL write was answered after the early beat"});
+      end
+    join
+    await_sweeps(2, what);
+
+    read_register(ADDR_OVERRUN_COUNT, data);
+    if ((data & MASK_COUNT) !== 32'h1)
+      report_error($sformatf("%s: OVERRUN_COUNT %0d, expected 1", what, data & MASK_COUNT));
+    read_register(ADDR_IRQ_STATUS, data);
+    if (data[IRQ_OVERRUN] !== 1'b1) report_error({what, ": IRQ_STATUS.OVERRUN 0, expected 1"});
+    if (data[IRQ_LATE] !== 1'b0) report_error({what, ": IRQ_STATUS.LATE 1, expected 0"});
+    if (east_count < 3)
+      report_error($sformatf("%s: %0d east beats, the first sweep's last beat missing", what, east_count));
+    else if (east_beats[2][25:24] !== 2'b11)
+      report_error($sformatf("%s: vid_user %0d on the last east beat of the first sweep, expected 3", what,
+                             east_beats[2][25:24]));
+    expect_field(ADDR_STATUS, MASK_STATUS, 32'h0, {what, ": STATUS"});
+    expect_field(ADDR_CTRL, MASK_CTRL, 32'h0, {what, ": CTRL"});
+    rule_end(what);
+  endtask
+
   task automatic overrun_rules();
     blocked_start_overrun();
     enable_cleared(1'b0);
     enable_cleared(1'b1);
+    enable_cleared_single_pending();
   endtask
 
   // ==========================================================================
