@@ -3646,6 +3646,8 @@ module mannar_dif_tb;
     int          expected;
     int          previous;
     int          start_beats;
+    int          middle_reads;
+    bit          shown_later;
 
     // Sweep of ten points, then one of 30 with channel power
     what = "POINT_COUNT before completion";
@@ -3754,6 +3756,21 @@ module mannar_dif_tb;
     end
     if (shorter_first) note({what, ": the sweep without channel power completed first"});
     else note({what, ": the sweep without channel power completed last"});
+
+    // Completion order. The verdict passes run in sweep order, so the sweep
+    // without channel power completes after the one that started ahead of it,
+    // and POINT_COUNT never returns to 24 once it has shown 3.
+    if (shorter_first)
+      report_error({what, ": the sweep without channel power completed ahead of the sweep that started before it"});
+    shown_later = 0;
+    middle_reads = 0;
+    for (int i = 0; i + 2 < values.size(); i += 3) begin
+      if (values[i] == 3) middle_reads++;
+      if (values[i + 2] == 3) shown_later = 1;
+      else if (shown_later && values[i + 2] == 24)
+        report_error($sformatf("%s: POINT_COUNT 24 after it showed 3, at SWEEP_COUNT %0d", what, values[i]));
+    end
+    note($sformatf("%s: %0d of %0d read groups between the two completions", what, middle_reads, values.size() / 3));
     expect_field(ADDR_POINT_COUNT, MASK_POINT_COUNT, shorter_first ? 32'd24 : 32'd3,
                  {what, ": POINT_COUNT after both sweeps"});
     read_register(ADDR_IRQ_STATUS, fails);
