@@ -3991,6 +3991,95 @@ module mannar_dif_tb;
   endtask
 
   // ==========================================================================
+  // Test: very short core resets at a taken write
+  // ==========================================================================
+
+  // rst_core_n low for width ns from offset ns after the write's handshake
+  // edge. The handshake is seen at the falling edge before it, so the pulse
+  // can start right after that edge.
+  task automatic pulse_at_write(logic [15:0] address, logic [31:0] data, real offset, real width,
+                                output logic [1:0] response, output int responses);
+    bit dropped;
+    int responses_before;
+
+    responses_before = write_responses;
+    fork
+      axi_write(address, data, 4'hF, response, dropped);
+      begin
+        @(negedge host_clk iff (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1));
+        @(posedge host_clk);
+        #(offset);
+        rst_core_n = 1'b0;
+        #(width);
+        rst_core_n = 1'b1;
+      end
+    join
+    ctrl_wait(6);
+    if (dropped) response = 2'b11;
+    responses = write_responses - responses_before;
+  endtask
+
+  // The pulses start over two clk_ctrl periods from the handshake, so the
+  // slave decodes the write before or after the fall, and the bridge raises
+  // its request before the control side sees the reset or not at all. The
+  // core leaves its reset long before the control side, and must never
+  // perform the write afterwards.
+  task automatic pulse_write_trial(logic [15:0] address, string name, logic [31:0] value, logic [31:0] reset_value,
+                                   logic [31:0] mask, real offset, real width, inout int misses);
+    string       place;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          responses;
+
+    place = $sformatf("%s write, rst_core_n low %0.1f ns after the handshake edge for %0.1f ns", name, offset, width);
+    pulse_at_write(address, value, offset, width, response, responses);
+    wait_clearing_done();
+    read_register(address, data);
+    if (response !== RESP_SLVERR || (data & mask) !== reset_value) begin
+      misses++;
+      note($sformatf("miss: %s: %s, %s 0x%04h, expected SLVERR and 0x%04h", place, response_name(response), name,
+                     data & mask, reset_value));
+    end
+    if (responses != 1) report_error($sformatf("%s: %0d responses, expected 1", place, responses));
+    if ((data & mask) !== reset_value) write_register(address, reset_value);
+  endtask
+
+  task automatic pulse_resets();
+    string what;
+    real   widths [3];
+    real   offset;
+    int    trials;
+    int    vbw_misses;
+    int    ctrl_misses;
+
+    what   = "write taken at a very short core reset";
+    widths = '{2.0, 4.0, 8.0};
+    rule_start(what);
+    trials      = 0;
+    vbw_misses  = 0;
+    ctrl_misses = 0;
+    for (int step = 0; step < 32; step++) begin
+      offset = 0.5 + 1.0 * step;
+      foreach (widths[w]) begin
+        write_register(ADDR_VBW, 32'h0000_5555);
+        pulse_write_trial(ADDR_VBW, "VBW", 32'h0000_1235, 32'h8000, MASK_VBW, offset, widths[w], vbw_misses);
+        trials++;
+      end
+
+      // CTRL.ENABLE, which a late write would leave set
+      pulse_write_trial(ADDR_CTRL, "CTRL", CTRL_ENABLE, 32'h0, MASK_CTRL, offset, 4.0, ctrl_misses);
+    end
+    note($sformatf("%s: %0d VBW and 32 CTRL placements, %0d and %0d missed", what, trials, vbw_misses, ctrl_misses));
+    if (vbw_misses > 0)
+      report_error($sformatf("VBW write at a very short core reset: %0d of %0d placements not SLVERR with VBW 0x8000",
+                             vbw_misses, trials));
+    if (ctrl_misses > 0)
+      report_error($sformatf("CTRL write at a very short core reset: %0d of 32 placements not SLVERR with CTRL 0",
+                             ctrl_misses));
+    rule_end(what);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4059,7 +4148,10 @@ module mannar_dif_tb;
       if (test_name == "cpower") result_hold();
       if (test_name == "backtoback") result_backtoback();
       if (test_name == "traces") point_count_rules();
-      if (test_name == "general") inflight_resets();
+      if (test_name == "general") begin
+        inflight_resets();
+        pulse_resets();
+      end
       if (test_name == "resets") waiting_access_resets();
     end
 
