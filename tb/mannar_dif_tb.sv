@@ -4080,6 +4080,127 @@ module mannar_dif_tb;
   endtask
 
   // ==========================================================================
+  // Test: CLK_SEL write early in a core reset
+  // ==========================================================================
+
+  // A CLK_SEL write decoded at the first or second control edge after
+  // rst_core_n falls still goes to the bridge, which ends it with SLVERR, and
+  // changes nothing. Decoded at the third it is taken at once. The write names
+  // the running source with SWITCH_IE inverted, so a taken write shows in
+  // CLK_SEL and starts no switch.
+  task automatic early_select_trial(int decode_edge);
+    string       what;
+    logic [31:0] value;
+    logic [1:0]  response;
+    logic [1:0]  expected;
+    bit          dropped;
+    longint      fall_edge;
+    longint      decoded;
+    logic [1:0]  kept_state;
+
+    what       = $sformatf("CLK_SEL write decoded at control edge %0d after rst_core_n fell", decode_edge);
+    kept_state = clk_sel_state;
+    value      = {30'h0, ~clk_sel_state[CLK_SEL_SWITCH_IE], clk_sel_state[CLK_SEL_SOURCE]};
+    expected   = (decode_edge < WINDOW_FIRST_EDGE) ? RESP_SLVERR : RESP_OKAY;
+    irq_watch_start();
+
+    // Handshake at the third edge from here, decode at the fourth
+    ctrl_wait(1);
+    fork
+      axi_write(ADDR_CLK_SEL, value, 4'hF, response, dropped);
+      begin
+        repeat (4 - decode_edge) @(posedge host_clk);
+        #(3.0);
+        rst_core_n = 1'b0;
+        fall_edge  = ctrl_cycle;
+      end
+    join
+    decoded = write_address_edge + 1 - fall_edge;
+    if (decoded != decode_edge)
+      report_error($sformatf("%s: decoded at edge %0d instead", what, decoded));
+    if (dropped || response !== expected)
+      report_error($sformatf("%s: %s, expected %s", what, response_name(response), response_name(expected)));
+    if (expected == RESP_OKAY) clk_sel_state = value[1:0];
+    check_register(ADDR_CLK_SEL, clk_sel_value(), MASK_CLK_SEL, {"CLK_SEL after a ", what});
+    check_register(ADDR_CLK_STATUS, clk_status_value(), MASK_CLK_STATUS, {"CLK_STATUS after a ", what});
+
+    // Repeated four periods after the assertion, the write is taken
+    if (expected == RESP_SLVERR) begin
+      write_clk_sel(value[CLK_SEL_SOURCE], value[CLK_SEL_SWITCH_IE]);
+      if (write_address_edge + 1 - fall_edge <= 4)
+        report_error($sformatf("%s: the repeated write was decoded at edge %0d", what,
+                               write_address_edge + 1 - fall_edge));
+      check_register(ADDR_CLK_SEL, clk_sel_value(), MASK_CLK_SEL, {"CLK_SEL after the repeated write, ", what});
+      check_register(ADDR_CLK_STATUS, clk_status_value(), MASK_CLK_STATUS,
+                     {"CLK_STATUS after the repeated write, ", what});
+    end
+    if (irq_rises != 0) report_error({what, ": irq rose"});
+
+    // Back to the earlier setting, still in core reset
+    write_clk_sel(kept_state[CLK_SEL_SOURCE], kept_state[CLK_SEL_SWITCH_IE]);
+    @(posedge clk_a);
+    #(2.7);
+    rst_core_n = 1'b1;
+    ctrl_wait(6);
+    wait_clearing_done();
+  endtask
+
+  task automatic early_select_writes();
+    for (int edge_count = 1; edge_count <= WINDOW_FIRST_EDGE; edge_count++) early_select_trial(edge_count);
+    note("CLK_SEL writes early in a core reset done");
+  endtask
+
+  // ==========================================================================
+  // Test: short control reset in a core access
+  // ==========================================================================
+
+  // A control reset of 20 ns while a trace read waits in the clearing pass.
+  // The read gets no response, and the core may still hold it when the read
+  // of ID that follows reaches the bridge.
+  task automatic short_control_reset_trial(real lead);
+    string       what;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+    bit          waited;
+    int          responses_before;
+
+    what = $sformatf("20 ns control reset %0.1f ns after a clk_ctrl edge, trace read waiting", lead);
+    write_register(ADDR_CTRL, CTRL_CLEAR);
+    responses_before = read_responses;
+    waited           = 1'b0;
+    fork
+      axi_read(ADDR_TRACE + 16'd56, data, response, dropped);
+      begin
+        @(read_address_taken);
+        ctrl_wait(6);
+        waited = read_request && s_axil_rvalid !== 1'b1;
+        @(posedge host_clk);
+        #(lead);
+        rst_ctrl_n = 1'b0;
+        #(20.0);
+        rst_ctrl_n = 1'b1;
+      end
+    join
+    if (!waited) report_error({what, ": the trace read was answered before the reset"});
+    if (!dropped) report_error($sformatf("%s: the trace read was answered (%s)", what, response_name(response)));
+
+    read_expect(ADDR_ID, RESP_OKAY, data);
+    if (data !== ID_VALUE) report_error($sformatf("%s: next read of ID returned 0x%08h", what, data));
+    if (read_responses - responses_before != 1)
+      report_error($sformatf("%s: %0d read responses, expected 1, for the read of ID", what,
+                             read_responses - responses_before));
+    wait_clearing_done();
+  endtask
+
+  task automatic short_control_resets();
+    real leads [3];
+    leads = '{3.0, 9.0, 14.0};
+    foreach (leads[l]) short_control_reset_trial(leads[l]);
+    note("short control resets in a core access done");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4140,6 +4261,8 @@ module mannar_dif_tb;
       if (test_name == "backtoback") backtoback_after_case();
       if (test_name == "events") begin
         events_switch_resets();
+        early_select_writes();
+        short_control_resets();
         events_test_mode();
       end
 
