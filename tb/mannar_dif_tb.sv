@@ -3638,6 +3638,7 @@ module mannar_dif_tb;
     logic [31:0] points;
     logic [31:0] count;
     logic [31:0] fails;
+    logic [31:0] fails_before;
     logic [31:0] values [$];
     int          misses;
     int          active_reads;
@@ -3705,6 +3706,7 @@ module mannar_dif_tb;
     note({what, ": started"});
     rule_errors = error_count;
     quiet_plan_start(32'h0000_0100);
+    read_register(ADDR_ACLR_FAIL, fails_before);
     write_register(ADDR_CTRL, CTRL_ENABLE);
     start_beats = quiet_beats;
     fork
@@ -3733,10 +3735,11 @@ module mannar_dif_tb;
     write_register(ADDR_CTRL, 32'h0);
     await_sweeps(4, what);
 
-    // Order of completion, then the value each POINT_COUNT read may show
+    // Order of completion, then the value each POINT_COUNT read may show.
+    // SWEEP_COUNT reads 2 before these two sweeps.
     shorter_first = 0;
     for (int i = 0; i + 1 < values.size(); i += 3)
-      if (values[i] == 3 && values[i + 1] == 32'h0) shorter_first = 1;
+      if (values[i] == 3 && values[i + 1] == fails_before) shorter_first = 1;
     previous = 0;
     for (int i = 0; i + 5 < values.size(); i += 3) begin
       expected = 30;
@@ -3773,6 +3776,8 @@ module mannar_dif_tb;
     note($sformatf("%s: %0d of %0d read groups between the two completions", what, middle_reads, values.size() / 3));
     expect_field(ADDR_POINT_COUNT, MASK_POINT_COUNT, shorter_first ? 32'd24 : 32'd3,
                  {what, ": POINT_COUNT after both sweeps"});
+    read_register(ADDR_ACLR_FAIL, fails);
+    if (fails === fails_before) report_error({what, ": ACLR_FAIL unchanged by the sweep with channel power"});
     read_register(ADDR_IRQ_STATUS, fails);
     if (fails[IRQ_LATE] !== 1'b0) report_error({what, ": IRQ_STATUS.LATE set, a sweep start was blocked"});
     rule_end(what);
