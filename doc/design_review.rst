@@ -243,31 +243,30 @@ acknowledge levels, and ``RESULT`` after a sweep with channel power disabled.
 ====  ========  ==============================================================  ==============================================================  ================================================
 ID    Severity  Failing case                                                    Fix                                                             Covered by
 ====  ========  ==============================================================  ==============================================================  ================================================
-J1    serious   ``rst_core_n`` is low for 4 ns. The core leaves reset two core  The core side of the bridge takes no request for 32 core        TESTJ1
-                edges later, before the control side's synchronized copy       cycles after its own reset, which covers four ``clk_ctrl``
-                shows the reset, so a request raised then reaches the core     periods and the request synchronizer for a ``clk_ctrl`` down
-                after its reset and a write is performed, although the         to 16 MHz (specification, section 3.1).
-                control side answers it with SLVERR.
-J2    minor     A control reset while the core side waits on a trace read      None in the design: the core side sees the request fall and     TESTJ2
-                through a clearing pass; the next access could take that read  discards that answer (``abandoned``). Section 3.2 says so.
-                's answer.
-J3    serious   The third result bank adds about 70,000 um2 to a core whose     Utilization at the floorplan is 54.4% against the floorplan     ``scripts/flow_check`` in CI (53% within 3%);
-                outline and pins are frozen, and the size figures of the        check's 53% within 3%; the size figures of sections 1.1 and    run 047
+J1    serious   ``rst_core_n`` is low for 4 ns. The core leaves reset two core  The core side of the bridge takes no request for 32 core        ``test=general`` (``pulse_resets``), 128 trials
+                edges later, before the control side's synchronized copy shows  cycles after its own reset, which covers four ``clk_ctrl``
+                the reset, so a request raised then reaches the core after its  periods and the request synchronizer for a ``clk_ctrl`` down
+                reset and a write is performed, although the control side       to 16 MHz (specification, section 3.1).
+                answers it with SLVERR.
+J2    minor     A control reset while the core side waits on a trace read       None in the design: the core side sees the request fall and     ``test=events`` (``short_control_resets``)
+                through a clearing pass; the next access could take that        discards that answer. Section 3.2 says so.
+                read's answer.
+J3    serious   The third result bank adds about 70,000 um2 to a core whose     Utilization at the floorplan is 54.4% against the floorplan     ``scripts/flow_check`` in CI; run 047
+                outline and pins are frozen, and the size figures of the        check's 53% within 3%. The size figures of sections 1.1 and
                 specification are stale.                                        2.4 are restated.
-J4    minor     A ``CLK_SEL`` write of the recovery procedure decoded less     The procedure asks for the write at least four ``clk_ctrl``     TESTJ4
-                than three ``clk_ctrl`` edges after ``rst_core_n`` falls is    periods after the assertion, and an earlier write is answered
-                answered with SLVERR, because the control side does not yet    with SLVERR and can be repeated (interface description,
-                see the reset.                                                  section 4.3; integration notes, section 4.2).
-J5    minor     An access whose answer reached the control side just before    Section 3.1 says that such an access ends with its answer,     TESTJ5
-                it sees the core reset ends with OKAY.                          and that a write answered OKAY took effect and is reset.
-J6    minor     A clearing pass or a core reset between the low-word and the    The interface description says that a clearing pass or a core  ``test=traces`` (hold rules)
-                high-word read of a trace point drops the hold.                 reset drops the hold, so the two reads can come from
-                                                                                different values.
-J7    minor     ``ENABLE`` is cleared after a sweep's last sample while a       Section 5.1 says that a single sweep already pending keeps     TESTJ7
-                single sweep is pending; the text both kept and ended the       the run back to back.
+J4    minor     A ``CLK_SEL`` write of the recovery procedure decoded less      The procedure asks for the write at least four ``clk_ctrl``     ``test=events`` (``early_select_writes``)
+                than three ``clk_ctrl`` edges after ``rst_core_n`` falls is     periods after the assertion. An earlier write is answered with
+                answered with SLVERR, because the control side does not yet     SLVERR and can be repeated (interface description, section
+                see the reset.                                                  4.3; integration notes, section 4.2).
+J5    minor     An access whose answer reached the control side just before it  Section 3.1 says that such an access ends with its answer, and  documents only
+                sees the core reset ends with OKAY.                             that a write answered OKAY took effect and is reset.
+J6    minor     A clearing pass or a core reset between the low-word and the    The interface description says that a clearing pass or a core   documents only
+                high-word read of a trace point drops the hold.                 reset drops the hold, so the two reads can come from different
+                                                                                values.
+J7    minor     ``ENABLE`` is cleared after a sweep's last sample while a       Section 5.1 says that a single sweep already pending keeps the  ``test=overrun``
+                single sweep is pending. The text both kept and ended the       run back to back.                                               (``enable_cleared_single_pending``)
                 back-to-back run.
-J8    minor     Two sweeps close together: the text did not say in which order  Sweeps complete in the order in which they started, because    TESTJ8
-                they complete, so ``POINT_COUNT`` could be read as either.      the verdict passes run in sweep order; ``POINT_COUNT`` is
-                                                                                that of the sweep that completed last.
+J8    minor     Two sweeps close together. The text did not say in which order  Sweeps complete in the order in which they started, because     ``test=traces``
+                they complete, so ``POINT_COUNT`` could be read as either.      the verdict passes run in sweep order. ``POINT_COUNT`` is that
+                                                                                of the sweep that completed last (section 6.1).
 ====  ========  ==============================================================  ==============================================================  ================================================
-

@@ -263,7 +263,8 @@ are reset by the control reset to show the core in reset, and pass the core's st
 first access after a control reset. Counted at the edge at which the slave decodes an access, core-side accesses are
 answered with SLVERR from the third ``clk_ctrl`` edge after ``rst_core_n`` falls until the fourth ``clk_ctrl`` edge
 after it rises (one edge later at either end when the pin changes within an edge's setup or recovery time). An access
-in the first cycle after that is served normally. An access waiting in the bridge is ended with SLVERR at the first of
+in the first cycle after that is served normally. In test mode, where the reset synchronizers pass the pin, the window
+ends at the second edge after the rise. An access waiting in the bridge is ended with SLVERR at the first of
 those edges, and one that reaches the bridge while the control side sees the reset is ended with SLVERR at once,
 without a request to the core. An access whose answer the control side takes before it sees the reset ends with that
 answer, so a write answered with OKAY has taken effect, and its setting is reset.
@@ -1225,7 +1226,7 @@ before it and the read-back of all 1,024 trace points after it, which take about
 average over the whole run is therefore not the power of a sustained sweep. The window ends at the interrupt rather
 than at the last east beat, because the sweep stays active until its channel-power verdict pass ends, 958 ns later.
 Its margin of 300 to 800 ns at each end covers the 21-cycle pipeline and keeps the idle time near 1% of the window.
-``make power-window`` runs the locked testbench's workload on the RTL under a top that watches the ports, and fails
+``make power-window`` runs the testbench's workload on the RTL under a top that watches the ports, and fails
 when the configured window misses either margin.
 
 Release 1.3's power, measured again over the window on its own layout (run 033), is 63.42 mW at the typical corner,

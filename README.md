@@ -207,7 +207,7 @@ lock,design,bench,coverage,mutants` on the RTL and the testbench, the reset chec
 synthesis, floorplan with the pins placed from
 release 1.3's record, global placement and the spare cells, the floorplan, spare and scan check and its bad input, the
 pin check against the record and its bad inputs, a check that the supply feed points of the sign-off configuration
-match the power grid, the power window against the locked testbench's workload and its bad windows, the fill bound's
+match the power grid, the power window against the testbench's workload and its bad windows, the fill bound's
 bad input, and `signoff run --early` on the placed database.
 
 `make signoff` builds the layout from a clean checkout and fills its GDS, runs `signoff run signoff/mannar_dif.toml`,
