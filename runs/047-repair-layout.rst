@@ -54,15 +54,22 @@ wire. Timed at the typical corner on the layout's own parasitics, only three bra
 ``inv_8``, and ``sg13g2_inv_16`` takes the two worst from 158.9 and 143.8 ps to 111.8 and 97.2 ps. The global-route
 stage now gives ``sg13g2_inv_16`` to every ``inv_8`` branch over 500 um (ten branches, commit 4d53c50).
 
+The three sign-offs of run 047 gave these figures (sign-off timing, worst over the corners).
+
 =========================================  ====================  ====================  ====================
-Figure                                     First sign-off        Second sign-off       Release run
+Figure                                     First sign-off        Second sign-off       Third sign-off
 =========================================  ====================  ====================  ====================
-ECO rounds                                 1                     0                     see run 048
-setup, cellular, slow (sign-off)           +0.378 ns             see below
-hold, every mode, fast (sign-off)          +0.069 ns
-power over the sweep window                41.664 mW
-electrical                                 1 pin over            28 of 28
-clock-pin slew, typical                    passed                158.87 ps
+commit of the flow                         703933e               b9ba925               4d53c50
+ECO rounds                                 1                     0                     0
+setup slack, cellular                      +0.378 ns             +0.236 ns             +0.443 ns
+hold slack                                 +0.069 ns             +0.073 ns             +0.073 ns
+power over the sweep window                41.664 mW             41.652 mW             41.701 mW
+``electrical``                             1 pin over            28 of 28              28 of 28
+``clocks``                                 24 of 24              158.87 ps, 2 pins     24 of 24
 =========================================  ====================  ====================  ====================
+
+In the third sign-off every check of the layout passed. ``bench``, ``gatesim``, ``coverage`` and ``mutants`` failed
+on the testbench of the repairs' commits, whose reset-window edges were corrected afterwards, and ``record`` on the
+figures that the third bank moved beyond 2% of release 1.4's (cell area 1,135,200 against 1,035,500 um2).
 
 Nothing of this run is in a release. The release run (048) built the last commit from a clean checkout.

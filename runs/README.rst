@@ -59,6 +59,8 @@ Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)
 043    3c1e5c2 (clean)            detailed route  -0.06     -0.14      +0.10         0           0       n/a         ``043-release-stop.rst``
 044    254dad2 (clean)            sign-off fail   +0.314    0          +0.046        0           0       n/a         ``044-release-grid.rst``
 045    31bfc06 (1.4, clean)       release         +0.386    0          +0.045        0           0       1,035,503   ``045-release.rst``
+046    03cec56 (working tree)     detailed route  -0.05     n/a        +0.12         0           n/a     n/a         ``046-repair-trial.rst``
+047    1be97c3 to 4d53c50         sign-off fail   +0.443    0          +0.073        0           0       1,135,200   ``047-repair-layout.rst``
 =====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =================================
 
 Area is the standard-cell area with buffers for synthesis, the design area with the SRAMs for placement, and the
