@@ -148,12 +148,12 @@ checked with release 1.3's abstract stays correct: on every pin the gate and dif
 partial metal and cut areas of every layer no more, than release 1.3's. ``make lef-pin-check`` applies the bounds to
 the hand-off LEF, and ``make lef-pin-check-cases`` shows it failing on a grown metal area and on a shrunk gate area.
 
-Release 1.4 meets these bounds by keeping release 1.3's pin nets as they were. Each pin net has release 1.3's cells,
+Releases 1.4 and 1.5 meet these bounds by keeping release 1.3's pin nets as they were. Each pin net has release 1.3's cells,
 with their masters, places and orientations, and release 1.3's wiring, taken from a record of release 1.3's layout
 rebuilt from its commit (``doc/releases/1.3.pinnets``, written by ``make pin-net-record``, which takes the record only
 when its pin nets give release 1.3's antenna figures exactly). The hand-off LEF of release 1.4 is within the bounds on
-all 202 pins (run 045). Behind its port cell each input drives release 1.4's own logic, so the pin capacitances of the
-Liberty views are release 1.4's.
+all 202 pins (run 045), and so is that of release 1.5 (run 048). Behind its port cell each input drives the
+release's own logic, so the pin capacitances of the Liberty views are the release's.
 
 3. Supply
 =========
@@ -171,7 +171,7 @@ The power of releases 1.0 to 1.3 was given as 43.7 mW for a sustained sweep. Tha
 workload run, in which the sweep is about a tenth of the time, and so it is not the sweep's power. Release 1.3 draws
 63.4 mW at the typical corner over the sweep alone (run 033), and its static drop at that activity is 0.044%. A
 chip's power budget for those releases should use 63.4 mW. Release 1.4 draws 41.0 mW over the same window (run
-045), with a static drop of 0.044%.
+045), with a static drop of 0.044%, and release 1.5 41.7 mW (run 048), with a static drop of 0.052%.
 A chip grid whose TopMetal2 pitch is coarser than 300 um over the block must repeat the analysis at the top, where the
 block's share adds to the chip's own drop. The SRAMs are fed inside the block through Metal5 straps across their
 Metal4 supply pins.
@@ -495,35 +495,32 @@ setup and hold of ``if_tdata[0]`` and ``if_tvalid``.
 9. Figures of the release run
 =============================
 
-The release run of release 1.4 (run 045) built the block from a clean checkout of the release commit with ``make
+The release run of release 1.5 (run 048) built the block from a clean checkout of the release commit with ``make
 signoff`` and ``make handoff``. Its sign-off gave SIGNOFF PASS, and every hand-off view passed its check, the
-comparison of the LEF's pins and antenna figures with release 1.3's included (section 2.3). The kit's density rules leave only
-the chip's TopMetal2 rule of section 2.1 open. The figures below come from release 1.4's sign-off, from the project's
-own checks on its layout and from the hand-off checks, beside those of release 1.3 (run 030). Slack is the worst over
-the slow, typical and fast corners.
+comparison of the LEF's pins and antenna figures with release 1.3's included (section 2.3). The figures below come
+from release 1.5's sign-off, from the project's own checks on its layout and from the hand-off checks, beside those of
+release 1.4 (run 045). Slack is the worst over the slow, typical and fast corners.
 
 ========================================  ======================================  ======================================  =====================
-Figure                                    Release 1.4 (run 045)                   Release 1.3 (run 030)                   Limit
+Figure                                    Release 1.5 (run 048)                   Release 1.4 (run 045)                   Limit
 ========================================  ======================================  ======================================  =====================
-setup slack, cellular / general / shift   +0.386 / +0.771 / +2.168 ns             +0.254 / +0.515 / +1.946 ns             0
-hold slack, cellular / general / shift    +0.045 / +0.045 / +0.045 ns             +0.116 / +0.116 / +0.093 ns             0
-hold at the east outputs, general, fast   +0.202 ns                               +0.194 ns                               0
-insertion from ``clk_a`` / ``clk_b``      2.290 / 2.293 ns (slow)                 2.175 / 2.178 ns (slow)                 2.7 ns, within 0.3 ns
-skew at the core registers and SRAMs      0.554 ns                                0.520 ns                                0.6 ns
-shortest core-clock phase, slow/typ/fast  4.043 / 4.048 / 4.057 ns                4.043 / 4.051 / 4.058 ns                4.0 ns
-worst duty-cycle distortion, slow         26.4 ps                                 32.9 ps                                 40 ps
-clock-switch test                         20 switches, 21,907 cycles              20 switches, 21,907 cycles              50,000 cycles
-static drop, worst net, sweep window      0.044% (262 feed points)                0.044% (run 033)                        2%
-power, sweep window, typical              41.04 mW                                63.42 mW (run 033)                      53.907 mW
+setup slack, cellular / general / shift   +0.443 / +0.483 / +2.093 ns             +0.386 / +0.771 / +2.168 ns             0
+hold slack, cellular / general / shift    +0.110 / +0.110 / +0.073 ns             +0.045 / +0.045 / +0.045 ns             0
+hold at the east outputs, general, fast   +0.208 ns                               +0.202 ns                               0
+insertion from ``clk_a`` / ``clk_b``      2.320 / 2.323 ns (slow)                 2.290 / 2.293 ns (slow)                 2.7 ns, within 0.3 ns
+skew at the core registers and SRAMs      0.562 ns                                0.554 ns                                0.6 ns
+shortest core-clock phase, slow/typ/fast  4.038 / 4.045 / 4.056 ns                4.043 / 4.048 / 4.057 ns                4.0 ns
+worst duty-cycle distortion, slow         35.2 ps                                 26.4 ps                                 40 ps
+clock-switch test                         20 switches, 21,909 cycles              20 switches, 21,907 cycles              50,000 cycles
+static drop, worst net, sweep window      0.052% (262 feed points)                0.044% (262 feed points)                2%
+power, sweep window, typical              41.70 mW                                41.04 mW                                53.907 mW
 die                                       2464.56 x 1232.28 um                    the same                                3,037,100 um2
-utilization, logic cells and SRAMs        55.8% with the spares                   58.4%, 59.1% with the spares            none
-constraint read-back, 12 slacks           within 0.9 ps of the sign-off           within 0.5 ps of the sign-off           5 ps
-east window, smallest margin              0.338 ns (general, fast, early side)    0.326 ns (general, fast, early side)    0
+east window, smallest margin              0.345 ns (general, fast, early side)    0.338 ns (general, fast, early side)    0
 LEF check, antenna figures included       every item passed                       every item passed                       none
-LEF pins and antenna bounds               202 pins equal, 202 within bounds       the record                              release 1.3's
+LEF pins and antenna bounds               202 pins equal, 202 within bounds       202 pins equal, 202 within bounds       release 1.3's
 ========================================  ======================================  ======================================  =====================
 
-Release 1.4's sign-off does not run the density rules, which run in their own configuration, nor the kit's extra rules,
+Release 1.5's sign-off does not run the density rules, which run in their own configuration, nor the kit's extra rules,
 which passed once on the same layout. It treats the SRAMs as the kit's black boxes in DRC and LVS. The drop
 figure holds for the TopMetal2 rows of section 3. The Liberty views were written and checked in one session for each
 mode and corner, because a session with several corners loaded gives the fast view the slow corner's delays.

@@ -32,6 +32,9 @@ Release  Commit                       Release run     Content
                                                       4,018 more flops, power over the sweep 41.04 mW against
                                                       63.42 mW; release 1.3's die, pins and pin nets, within its
                                                       antenna figures
+1.5      181e77a                      048             RTL repairs of the overrun rule, RESULT (third result bank),
+                                                      the host bridge at a core or control reset and POINT_COUNT;
+                                                      new mask set with release 1.3's pins and pin nets (section 9)
 =======  ===========================  ==============  ===============================================================
 
 1.1 Building an earlier release
@@ -516,3 +519,28 @@ with a shift of 0             copy whose one placement was flattened and no shap
 
 No rebuild of release 1.0 with today's tools was made, so whether they give the release's base layers again is not
 known yet.
+
+9. Release 1.5
+==============
+
+Release 1.5 is commit ``181e77a``. It is a new layout made by the flow from the repaired RTL (specification sections
+3.1, 3.2, 5.1, 6.1 and 7.2), with release 1.3's pins and pin nets. Run 048 built it on 2026-12-25 from a clean checkout
+inside the project folder with an empty build folder, with ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` and
+``make handoff`` on 8 flow threads, on an AMD EPYC with 15 cores. The sign-off (version 1.6d) gave SIGNOFF PASS with 29
+checks, the lock and the power goal included, and wrote the release's figures to ``runs/signoff.csv``. Every project
+check after it passed, and the hand-off wrote and checked every view. The record of the run is "Run 048: release 1.5".
+
+At the release commit one bad input of ``make reset-check-fault`` (``tests/cases/reset_check/repair_reverted.patch``)
+no longer applied to the RTL. Commit ``84fbef7`` rewrote that test input alone.
+
+Release 1.5 is a new mask set. ``make layer-check RELEASE=1.4`` compared every layer of its GDS with release 1.4's
+record: 23 of the 42 layers differ, the same layers that differ between releases 1.4 and 1.3 (section 6.3), and the
+SRAMs' own layers, the power grid on TopVia1 and TopMetal1 and the empty layers are equal. The digests of release
+1.5's base layers and of every layer were written from run 048's GDS by ``make release-record RELEASE=1.5
+RELEASE_RUN=048`` and ``make layer-record RELEASE=1.5 RELEASE_RUN=048``. Its sign-off's parts of the power over the
+sweep window are, in mW at the typical corner: clock 10.780, sequential 13.592, combinational 7.286, macro 10.043,
+internal 28.534, switching 13.152, leakage 0.016, total 41.701.
+
+.. include:: releases/1.5.digests
+   :literal:
+

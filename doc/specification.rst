@@ -1251,6 +1251,8 @@ leakage         0.016                   0.015
 total           63.420                  41.042
 ==============  ======================  ======================
 
+Release 1.5, with its third result bank and the buffers at the SRAM outputs, draws 41.70 mW over the window (run 048).
+
 The flops' internal power at their clock pins, nearly all of release 1.3's sequential part, falls to less than half,
 since 6,066 of the core's flops see a clock edge only when they load. The tree's own part falls with the load that
 the gates take off it. The SRAMs' part is unchanged, because their enables were not worked on.

@@ -2,19 +2,19 @@ name,figure,value
 mannar_dif,bench_core_pulse_min_ns,4.069
 mannar_dif,bench_cycles_per_sample,4
 mannar_dif,bench_latency_cycles,21
-mannar_dif,cell_area_um2,1.0355e+06
+mannar_dif,cell_area_um2,1.1352e+06
 mannar_dif,core_area_um2,2.95297e+06
 mannar_dif,die_area_um2,3.03703e+06
 mannar_dif,excepted_endpoints,440
 mannar_dif,exceptions,14
-mannar_dif,hold_slack_ns,0.045224
+mannar_dif,hold_slack_ns,0.072514
 mannar_dif,max_delays_ns,8
 mannar_dif,period_ns,8.138
-mannar_dif,power_mw,41.0423
-mannar_dif,setup_slack_ns,0.385633
-mannar_dif,synth_cells,108632
-mannar_dif,timed_endpoints,61983
-mannar_dif,wire_length_um,3.17054e+06
+mannar_dif,power_mw,41.7014
+mannar_dif,setup_slack_ns,0.442879
+mannar_dif,synth_cells,113877
+mannar_dif,timed_endpoints,71525
+mannar_dif,wire_length_um,3.63337e+06
 mannar_dif_eco,bench_core_pulse_min_ns,4.069
 mannar_dif_eco,bench_cycles_per_sample,4
 mannar_dif_eco,bench_latency_cycles,21

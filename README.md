@@ -7,7 +7,7 @@ host port. It is one flat hardened block, `mannar_dif`, on IHP SG13G2, timed at 
 
 ![Floorplan of mannar_dif: SRAMs at the west, north and east edges, pin groups by edge, spare-cell groups over the standard-cell density](doc/figures/layout.png)
 
-Floorplan of the final layout of release 1.4 (run 045, commit 31bfc06, die 2464.56 x 1232.28 um): the eight SRAMs
+Floorplan of the final layout of release 1.5 (run 048, commit 181e77a, die 2464.56 x 1232.28 um): the eight SRAMs
 with their instance names and signal-pin edges, the signal pins by edge and port group, the 83 spare-cell groups, and
 the standard-cell density as a tone; routing and fill are left out. [doc/figures/layout_density.png](doc/figures/layout_density.png)
 shows placement and routing density. Both are drawn by `make picture` from the final database.
@@ -20,88 +20,100 @@ and the mask layers that changed.
 
 | Release | Commit | Release run | Content |
 |---|---|---|---|
+| 1.5 | 181e77a | 048 | RTL repairs: an early beat while the next sweep's start waits is an overrun of the last sample; `RESULT` keeps the last completed sweep, with a third result bank; the control side takes the core reset through a synchronizer, and the core side waits 32 cycles after its reset, so a host access in flight is never performed after the reset; the bridge's held request and answer have no reset; `POINT_COUNT` is taken at completion. New mask set with release 1.3's pins and pin nets |
 | 1.4 | 31bfc06 | 045 | new mask set with release 1.3's function: 283 more clock gates put 6,066 of the core's flops behind gates, power over the sweep 41.04 mW against 63.42 mW; release 1.3's die, pins and pin nets, with the LEF's antenna figures within release 1.3's on all 202 pins |
 | 1.3 | 0cdb301 | 030 | a core access while a clock switch has not settled ends with SLVERR at once, so a stopped source no longer holds the host port; second metal-only ECO, on release 1.2's layout and spares |
 | 1.2 | 23d80b6 | 024 | switch-done interrupt (`CLK_STATUS[2]` SWITCH_DONE, `CLK_SEL[1]` SWITCH_IE, a new `irq` term) as a metal-only ECO on release 1.1's spare cells; only Metal1 to Metal5 and Via1 to Via4 change |
 | 1.1 | d84d57f | 020 | spare cells, ECO stage that routes only the changed nets, fill, LEF antenna figures, clock distortion at its cause, a placement order that no longer follows memory addresses; RTL unchanged |
 | 1.0 | 946d944 | 017 | first signed-off layout and hand-off views |
 
-Release 1.4 is commit 31bfc06. Its release run (run 045) built it from a clean checkout with an empty build folder,
+Release 1.5 is commit 181e77a. Its release run (run 048) built it from a clean checkout with an empty build folder,
 and `make signoff` gave SIGNOFF PASS with lock, goals and `--record`, every own check after it passed, and `make
-handoff` wrote and checked every view, the LEF's pins and antenna figures against release 1.3's record included
-(202 of 202 within the bounds). An earlier build of release 1.4 at e31abff (run 038) was signed off but failed that
-last hand-off check, and is replaced by this one. Hold, insertion and skew have less margin than in release 1.3,
-as the table below gives.
+handoff` wrote and checked every view, the LEF's pins and antenna figures against release 1.3's record included. At
+that commit one bad input of an own check, `tests/cases/reset_check/repair_reverted.patch`, no longer applied to the
+RTL, so `make reset-check-fault` failed there. Commit 84fbef7 rewrote that test input alone, and changes no
+source, script or figure of the release.
 
 ## Targets and results
 
-Each figure names the run that gave it; runs are recorded in [runs/](runs/README.rst). Release 1.3's column is its
-signed-off release run (030) unless the row says otherwise, and release 1.4's is its release run (045).
+Each figure names the run that gave it; runs are recorded in [runs/](runs/README.rst). Release 1.4's column is its
+release run (045) and release 1.5's its release run (048). The first four rows are release 1.4's targets against
+release 1.3 (63.42 mW over the window in run 033, 1,135,265 um2 and 4,554 hold cells in run 030).
 
-| Target | Limit | Release 1.3 | Release 1.4, run 045 | State |
+| Target | Limit | Release 1.4, run 045 | Release 1.5, run 048 | State |
 |---|---|---|---|---|
-| Power over the sweep window, typical | at most 85% of release 1.3's 63.42 mW, 53.907 mW | 63.42 mW (run 033; 43.69 mW over the whole run) | 41.04 mW, 64.7% of release 1.3's | met |
-| Logic cell area | not above release 1.3's | 1,135,265 um2 of cells, 74,807 cells at routing | 1,035,503 um2, 65,490 cells | met |
-| Hold cells in the final layout | fewer than release 1.3's | 4,554 (3,713 on scan shift paths) | 946 (438 gated capture, 329 SRAM inputs, 63 ungated capture, 81 east delay, 35 scan) | met |
-| Setup, every mode and corner | 0 ns | +0.254 ns (cellular, slow) | +0.386 / +0.771 / +2.168 ns (cellular / general / shift, slow) | met |
-| Hold, every mode and corner | 0 ns | +0.093 ns (shift, fast); +0.116 ns functional | +0.045 ns (every mode, fast) | met, **48 ps less margin** |
-| Skew at core sinks, spare flops included | 0.6 ns | 0.520 ns (7,455 sinks) | 0.554 ns (7,475 sinks) | met, **34 ps less margin** |
-| Insertion delay from clk_a / clk_b | 2.7 ns, within 0.3 ns | 2.175 / 2.178 ns | 2.290 / 2.293 ns, within 0.003 ns | met, **0.115 ns less margin** |
-| Shortest core-clock phase, static timing | 4.0 ns | 4.043 / 4.051 / 4.058 ns | 4.043 / 4.048 / 4.057 ns (slow / typ / fast) | met, equal at slow, 3 ps less at typical |
-| Duty-cycle distortion, worst, slow | 40 ps budget | 26.3 / 32.9 ps (clk_a / clk_b) | 26.4 / 25.0 ps | met |
-| Setup with the fill grounded, slow, both functional modes | 0 ns | +0.077 ns, cellular only (run 020) | +0.047 / +0.477 ns (cellular / general) | met |
-| Pins and outline | release 1.3's record | the record (run 030) | 202 of 202 pins equal in the placed database and the LEF, die and core equal | met |
-| Antenna figures in the LEF | bounds of release 1.3's | the record | 202 of 202 pins within the bounds | met |
+| Power over the sweep window, typical | at most 85% of release 1.3's 63.42 mW, 53.907 mW | 41.04 mW | 41.70 mW, 65.8% of release 1.3's | met |
+| Logic cell area | not above release 1.3's 1,135,265 um2 | 1,035,503 um2 | 1,135,196 um2 (third result bank, 45 SRAM output buffers) | met, 69 um2 below |
+| Hold cells in the final layout | fewer than release 1.3's 4,554 | 946 | 795 (619 after the tree, 176 on global routes) | met |
+| Setup, every mode and corner | 0 ns | +0.386 / +0.771 / +2.168 ns | +0.443 / +0.483 / +2.093 ns (cellular / general / shift, slow) | met |
+| Hold, every mode and corner | 0 ns | +0.045 ns (every mode, fast) | +0.110 / +0.110 / +0.073 ns (cellular / general / shift, fast) | met |
+| Skew at core sinks, spare flops included | 0.6 ns | 0.554 ns (7,475 sinks) | 0.562 ns (8,662 sinks) | met |
+| Insertion delay from clk_a / clk_b | 2.7 ns, within 0.3 ns | 2.290 / 2.293 ns | 2.320 / 2.323 ns, within 0.004 ns | met |
+| Shortest core-clock phase, static timing | 4.0 ns | 4.043 / 4.048 / 4.057 ns | 4.038 / 4.045 / 4.056 ns (slow / typ / fast) | met |
+| Duty-cycle distortion, worst, slow | 40 ps budget | 26.4 / 25.0 ps (clk_a / clk_b) | 30.9 / 35.2 ps | met |
+| Clock-pin slew, typical | 150 ps | met | 107.8 ps | met |
+| Setup with the fill grounded, slow, both functional modes | 0 ns | +0.047 / +0.477 ns (cellular / general) | +0.220 / +0.225 ns (cellular / general) | met |
+| Pins and outline | release 1.3's record | 202 of 202 pins equal, die and core equal | 202 of 202 pins equal in the placed database and the LEF, die and core equal | met |
+| Antenna figures in the LEF | bounds of release 1.3's | 202 of 202 within | 202 of 202 within | met |
 | Throughput and latency at the widest RBW | 4.0 cycles a sample, 22 edges | 4.000, 21 | 4.000, 21 | met |
-| Clock-switch test | 20 switches, under 50,000 cycles, phase 4.0 ns | 21,907 cycles, 4.069 ns | 21,907 cycles, 4.069 ns on the RTL and both netlists ([results](doc/switch_test.rst)) | met |
-| Core access while a switch is unsettled | SLVERR at once | 13 of 13 hand-made faults caught | 13 of 13 (`make host-port-faults`) | met |
+| Clock-switch test | 20 switches, under 50,000 cycles, phase 4.0 ns | 21,907 cycles, 4.069 ns | 21,909 cycles, 4.069 ns on the RTL and both netlists ([results](doc/switch_test.rst)) | met |
+| Core access while a switch is unsettled | SLVERR at once | 13 of 13 hand-made faults caught | not run for release 1.5; `axil_slave` is unchanged since release 1.4 | not run |
+| Reset-domain crossings (`make reset-check`) | no reset read as data, no reset on crossing data | 12 and 9 findings (not checked then) | none; 21 findings on the repair reverted | met |
 | Slew, capacitance, fanout; routing; antennas; parasitics; DRC | clean | clean | clean | met |
 | Equivalence, structure, placement, grid, LVS | clean | clean | clean | met |
-| Final netlist against the RTL (sign-off `rtl`) | equal | equal | equal; 4 of 24,403 points rest on random cycles | met |
-| Scan chains | 7 balanced within 10%, 1 control | 1,039-1,040 flops, 181 | 1,025 flops each, 183; shift simulation 8 of 8 after the second stitch | met |
-| Four-state outputs after reset | no X | 5 port groups clean | 5 of 5 | met |
-| Coverage | 90% lines and branches | 99.09% / 98.61% | 99.12% / 98.61% | met |
-| Mutants | 85% (70% control) | 96.7% / 85% | 100% / 80% (30 of 30, 16 of 20) | met |
-| Static IR drop | 2% per rail | 0.044% over the window (run 033) | 0.044% over the window | met |
-| Density and the kit's extra rules | clean | every density rule but the chip's TM2.c (run 032); extra rules clean (run 031) | the same: TM2.c open, extra rules clean (run 045's GDS) | met but TM2.c, the chip's |
+| Final netlist against the RTL (sign-off `rtl`) | equal | equal | equal | met |
+| Scan chains | 7 balanced within 10%, 1 control | 1,025 flops each, 183 | 1,194 to 1,195 flops each, 183; shift simulation 8 of 8 | met |
+| Four-state outputs after reset | no X | 5 of 5 | 5 of 5 | met |
+| Coverage | 90% lines and branches | 99.12% / 98.61% | 99.12% / 98.62% | met |
+| Mutants | 85% (70% control) | 100% / 80% | 96.7% / 80% (29 of 30, 16 of 20) | met |
+| Static IR drop | 2% per rail | 0.044% over the window | 0.052% over the window | met |
+| Density and the kit's extra rules | clean | TM2.c open, extra rules clean | density: TM2.c open, every other rule clean (run 048's GDS); extra rules not finished when this commit landed | met but TM2.c; extra rules not run to the end |
 
 The first plan estimated about 32,000 logic cells. The frozen design has 57,300, because `LANES` = 2 is needed for eight
 taps at four core cycles a sample (one lane gives only four), and because the channel-power result file of two banks
-is 2,048 flops. Section 1.1 of the specification gives the size by unit.
+is 2,048 flops. Release 1.5's third bank makes it 3,072 flops. Section 1.1 of the specification gives the size by unit.
 
 ## What is closed and what is open
 
-Release 1.4 brought, beside the gating itself: the fold of both ECO patches into the sources, with the testbench,
-mutants, coverage, CI and the host-port faults on the block's own configuration; the power window over the sweep and
-release 1.3 measured again on it (run 033); the pin record of release 1.3 and pins placed from it, with their checks
-in CI and the hand-off; the second stitch of the chains by clock leaf and the wide hold margin kept for the SRAM
-inputs; the clock-gating checks in the stage reports; `make fill-rc` in both functional modes; and review rows H1 to
-H4. Run 037 closed the three misses of run 035: the bridge's window decode moved off its crossing, synthesis keeps the
-RTL's state encoding (the sign-off's `rtl` check had failed on a recoded state machine), and the tree joins the clock
-gates six levels above the leaves, each moved among its registers, which took skew from 0.634 to 0.505 ns. The Activ
-fill gained smaller squares, since release 1.4's smaller cell area left Activ density at 34.91% against 35%.
+Release 1.5 repairs six faults of the design against its specification and interface description, each with a check
+that fails on release 1.4's RTL, a testbench case or, for the reset crossings, `make reset-check` (design review rows J1 to J8 list the faults that the review of the
+repairs found, and the runs that cover them):
 
-Runs 040 to 045 then closed the two items that run 038 had left open. Release 1.3's layout was rebuilt from its
-commit and each of its 202 pin nets recorded with its cells and wiring (`doc/releases/1.3.pinnets`, `make
-pin-net-record`, run 040); the flow places release 1.3's port cells and lays that wiring as fixed, so the LEF's
-antenna figures are within release 1.3's on every pin (specification section 11.2). An `sg13g2_inv_2` beside each
-clock gate, found on copies of run 038's layout (run 041), took the worst distortion from 42.8 to 26.4 ps.
+- An early beat after a sweep's last sample, while the next sweep's start waits for its settings bank or the clearing
+  pass, is an overrun merged into that sample's output, not a late beat (`test=overrun`).
+- `RESULT` shows the last completed sweep with channel power: a third result bank keeps it while the next sweep's
+  verdicts are formed and the sweep after fills its own bank (`test=cpower`, `test=backtoback`).
+- The control side takes the core reset through a two-stage synchronizer, so every control flop sees its assertion at
+  one edge; a pending request is ended with SLVERR without reaching the core, and the core side takes no request for
+  32 cycles after its own reset. A host access in flight at a core reset, even one of 2 ns, is never performed after
+  the reset (`test=general`, `test=resets`, `test=events`). The SLVERR window moved two `clk_ctrl` edges later at each
+  end (specification section 3.1), and the recovery procedure asks for the `CLK_SEL` write four `clk_ctrl` periods
+  after the reset's assertion.
+- The bridge's held request and held answer have no reset, so a reset of the sending side cannot change them while the
+  other side takes them. `make reset-check`, a structural check of the RTL, covers this and the item above, which
+  zero-delay simulation cannot show: it reports 21 findings on release 1.4's bridge and none on release 1.5's.
+- `POINT_COUNT` is taken when the sweep completes (`test=traces`).
 
-Open for release 1.4, each with its figure and cause:
+The layout needed three fixes of the flow, each found by a sign-off of run 047: an ECO round that gains nothing is no
+longer repeated; SRAM outputs whose farthest load is over 150 um drive a buffer beside the pin, because global routes
+read a third of the extracted capacitance on those nets; and the ten clock-gate branches whose registers span over
+500 um get `sg13g2_inv_16`. Runs 046 and 047 record them.
 
-- **Less margin than release 1.3 on hold, insertion and skew**, each still within its limit (run 045). Hold is
-  +0.045 ns against +0.093 ns, at `u_fir.u_hist0`'s data input at the fast corner, in every mode. The flow read
-  +0.065 ns there and found no ECO round needed, since its trigger is a flow hold slack under 0.05 ns, while the
-  sign-off's extraction at the fast corner reads about 20 ps less; run 038 had happened to take a round. Insertion
-  (2.290 against 2.175 ns) and skew (0.554 against 0.520 ns) follow the deeper tree of the gated branches, whose
-  latest sinks are behind the gates. Raising the ECO's hold trigger is the change to try next for hold; it was not made, because each
-  change of the flow needs a new release run.
-- The phase is equal to release 1.3's at the slow corner (4.043 ns), and 3 ps and 1 ps shorter at the typical and
-  fast corners (4.048 and 4.057 ns).
-- **A gate mutant survives**: `~in_sweep` stuck at 0 in `channel_power`'s `sweep_opening` holds the measured and
-  order-error gates closed at a sweep start, and the locked testbench misses the same fault in release 1.3's RTL. It
-  stays listed in `signoff/pending` until a release may change the testbench.
-- SRAM enables and the folded squarer of `mag_squared` were not taken up; the SRAMs draw 10.05 mW of the 41.04 mW.
+Open for release 1.5, each with its figure and cause:
+
+- **Two new mutant survivors in the third bank's logic**, beside the three known ones: the measured-flag slice
+  `u_cpower.g_measured[1].g_slice[0]` clocked on the inverted clock, and row 58 of the third bank never written. The
+  bars pass (29 of 30, 16 of 20), but no test yet writes entry 58 in a sweep that takes the third bank, or reads a
+  measured flag whose slice loads on the wrong edge. Better tests are the next work (`signoff/pending`).
+- The `sweep_opening` survivor of release 1.4 still survives. The testbench is no longer locked, but its test was left
+  out of these repairs.
+- `make host-port-faults`, the 13 hand-made faults of the slave's settle term, did not run on release 1.5; the slave's
+  source is unchanged since release 1.4, where all 13 were caught.
+- Skew (0.562 ns) and insertion (2.320 ns) are 8 ps and 30 ps above release 1.4's, distortion 35.2 ps against 26.4
+  ps, and the phase at the slow corner 4.038 ns against 4.043 ns, each within its limit. Hold has more margin than
+  release 1.4 (+0.073 ns against +0.045 ns), and less than release 1.3's (+0.116 / +0.093 ns).
+- The logic cell area is 69 um2 below release 1.3's, so the third bank leaves almost no room under that figure.
+- SRAM enables and the folded squarer of `mag_squared` were not taken up; the SRAMs draw 10.04 mW of the 41.70 mW.
 
 Open from earlier releases, each with its figure and cause:
 
@@ -128,8 +140,8 @@ Open from earlier releases, each with its figure and cause:
 - The spare-diode case (run 027) and release 1.3's own route each used one diode; a net in violation far from every
   free diode, and two diodes in one session after the fix of run 028, have not occurred.
 - Fill is in the GDS only, and the sign-off extracts the database, so the signed-off timing leaves it out. Measured
-  as grounded wires, the pessimistic bound, it takes release 1.4's worst setup slack at the slow corner from +0.386 to
-  +0.047 ns in the cellular mode and from +0.771 to +0.477 ns in the general mode (run 045, `make fill-rc`,
+  as grounded wires, the pessimistic bound, it takes release 1.5's worst setup slack at the slow corner from +0.443 to
+  +0.220 ns in the cellular mode and from +0.483 to +0.225 ns in the general mode (run 048, `make fill-rc`,
   specification section 11.6). The chip team should extract the filled layout before tape-out.
 - Release 1.1 was rebuilt on a machine of the same kind as run 020's (AMD EPYC, 15 cores, run 023), so no second kind
   of machine has confirmed the placement order fix.
@@ -140,7 +152,7 @@ Open from earlier releases, each with its figure and cause:
   machine's.
 - The static drop holds for TopMetal2 rows 300 um apart (specification section 11.3); a coarser chip grid needs the
   analysis again at the top.
-- Power (63.42 mW for release 1.3 over the sweep window, 41.04 mW for release 1.4) leaves out glitches, because its
+- Power (63.42 mW for release 1.3 over the sweep window, 41.04 mW for release 1.4, 41.70 mW for release 1.5) leaves out glitches, because its
   activity comes from a simulation without cell delays.
 - Capture in test mode is not a sign-off mode; the integration notes (section 6) say what the chip's test constraints
   must cover.
@@ -158,7 +170,7 @@ cells (12,300 um2), from a trial synthesis of the unit alone.
 | File | Content | Check |
 |---|---|---|
 | `mannar_dif.gds` | layout with its fill | sign-off DRC and LVS, density in its own configuration |
-| `mannar_dif.lef` | abstract, obstructions with the pins cut out, antenna figures on every signal pin | `scripts/handoff/check_lef.tcl`; `scripts/pins/lef_pins.py` against release 1.3's pins and antenna figures, 202 of 202 within the bounds (run 045) |
+| `mannar_dif.lef` | abstract, obstructions with the pins cut out, antenna figures on every signal pin | `scripts/handoff/check_lef.tcl`; `scripts/pins/lef_pins.py` against release 1.3's pins and antenna figures, 202 of 202 within the bounds (run 048) |
 | `mannar_dif.v` | final netlist, spares included | sign-off equivalence and gate simulation |
 | `mannar_dif_{slow,typ,fast}.spef` | parasitics for each RC corner, without the fill | typ equals the sign-off's extraction |
 | `mannar_dif_{cellular,general,shift}.sdc` | stand-alone constraints of each mode | `scripts/handoff/check_sdc.tcl`, read back in a fresh timer |
