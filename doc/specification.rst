@@ -1220,8 +1220,8 @@ release 1.2 unchanged (setup +0.254 ns, hold +0.093 ns).
 ----------------------------
 
 The sign-off's power check and its static drop use the activity of the workload run over the sweep alone, from
-116,300 to 184,800 ns (``[power]`` of ``signoff/mannar_dif.common.toml``). The run holds one sweep of 2,048 beats at
-the widest RBW, from its first west beat at 116,676 ns to its SWEEP_DONE interrupt at 184,443 ns, between host writes
+116,190 to 184,690 ns (``[power]`` of ``signoff/mannar_dif.common.toml``). The run holds one sweep of 2,048 beats at
+the widest RBW, from its first west beat at 116,562 ns to its SWEEP_DONE interrupt at 184,329 ns, between host writes
 before it and the read-back of all 1,024 trace points after it, which take about nine tenths of the 695 us. An
 average over the whole run is therefore not the power of a sustained sweep. The window ends at the interrupt rather
 than at the last east beat, because the sweep stays active until its channel-power verdict pass ends, 958 ns later.

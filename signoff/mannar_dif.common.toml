@@ -42,14 +42,14 @@ reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_
 
 # Power is averaged over the sweep of the workload run, without the host
 # writes and the trace read-back around it. make power-window measures the
-# sweep on the RTL from its first west beat (116,676 ns) to the interrupt of
-# its SWEEP_DONE (184,443 ns). The window must reach at least 300 ns past both
+# sweep on the RTL from its first west beat (116,562 ns) to the interrupt of
+# its SWEEP_DONE (184,329 ns). The window must reach at least 300 ns past both
 # ends, which is the 21-cycle pipeline with room to spare, and at most 800 ns,
 # so that the idle time it takes in stays near 1% of the sweep.
 [power]
 workload = "test=workload"
-from_ns  = 116300
-to_ns    = 184800
+from_ns  = 116190
+to_ns    = 184690
 
 # Structure
 [[allow]]

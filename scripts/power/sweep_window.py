@@ -60,6 +60,35 @@ def sources(design):
     return models, rtl, bench, folders
 
 
+# GCC at -O1 took over 20 minutes on the testbench's initial processes, which
+# Verilator writes as one 15 MB file of coroutines. A large file that holds
+# nothing else is compiled as a slow class, without optimization, in the way
+# the sign-off's bench build takes its long functions. The workload run still
+# takes seconds.
+INITIAL_FILE_BYTES = 4_000_000
+
+
+def demote_initial(objects):
+    classes = os.path.join(objects, "Vsweep_classes.mk")
+    with open(need(classes)) as handle:
+        text = handle.read()
+    demoted = []
+    for name in re.findall(r"^  (Vsweep___024root__\d+) \\$", text, re.MULTILINE):
+        source = os.path.join(objects, name + ".cpp")
+        if os.path.getsize(source) < INITIAL_FILE_BYTES:
+            continue
+        with open(source) as handle:
+            defined = re.findall(r"^\S+ (\w+)\([^;{]*\) \{$", handle.read(), re.MULTILINE)
+        if defined and all("___eval_initial" in function for function in defined):
+            text = text.replace(f"  {name} \\\n", "", 1)
+            demoted.append(name)
+    if demoted:
+        text += "\n" + "".join(f"VM_CLASSES_SLOW += {name}\n" for name in demoted)
+        with open(classes, "w") as handle:
+            handle.write(text)
+    return demoted
+
+
 def build(design, folder, threads):
     models, rtl, bench, folders = sources(design)
     wrapper = need(os.path.join(HERE, "sweep_watch.sv"))
@@ -81,6 +110,7 @@ def build(design, folder, threads):
         handle.flush()
         if subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode != 0:
             raise Failure(f"verilator failed, see {log}")
+        demote_initial(objects)
         compile_command = ["make", "-s", "-C", objects, "-f", "Vsweep.mk", f"-j{threads}", "OPT_FAST=-O1",
                            "OPT_GLOBAL=-O1", "OBJCACHE="]
         handle.write(" ".join(compile_command) + "\n")
