@@ -3540,6 +3540,45 @@ module mannar_dif_tb;
     rule_end(what);
   endtask
 
+  // Every entry of both lists covers one bin. Sweep 2 runs without channel
+  // power, so that sweep 3 meets result banks 0 and 1 as shown and owned and
+  // takes bank 2. Sweep 4 takes a bank again with only 20 bins, and entries 20
+  // to 31 of each list must then read as not measured, not as an older result.
+  task automatic result_banks();
+    string       what;
+    int          bin_counts [5];
+    bit          with_cpower [5];
+    logic [15:0] bwcorr;
+
+    what = "RESULT in all three result banks";
+    rule_start(what);
+    table_clear();
+    for (int e = 0; e < 64; e++) begin
+      bwcorr = 16'h0100 + 16'h0103 * 16'(e);
+      case (e % 3)
+        0:       table_entry(e, e % 32, e % 32, bwcorr, bwcorr - 16'h1);
+        1:       table_entry(e, e % 32, e % 32, bwcorr, bwcorr);
+        default: table_entry(e, e % 32, e % 32, bwcorr, 16'hFFFF);
+      endcase
+    end
+    table_write();
+    quiet_outcome(0, 32);
+    quiet_outcome(1, 20);
+
+    bin_counts  = '{32, 32, 2, 32, 20};
+    with_cpower = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1};
+    for (int s = 0; s < 5; s++) begin
+      if (s == 0 || with_cpower[s] != with_cpower[s - 1]) write_register(ADDR_CPOWER, 32'(with_cpower[s]));
+      write_register(ADDR_CTRL, CTRL_SINGLE);
+      quiet_sweep(bin_counts[s], 1, 4, 1'b1);
+      west_idle();
+      await_sweeps(s + 1, $sformatf("%s, sweep %0d", what, s));
+      if (with_cpower[s])
+        outcome_check((bin_counts[s] == 32) ? 0 : 1, 1'b1, $sformatf("%s, sweep %0d completed", what, s));
+    end
+    rule_end(what);
+  endtask
+
   // Sweep 2 fills bank 0 while the verdict pass of sweep 1 runs. A RESULT
   // read must give the last completed sweep on either side of it, so each read
   // is judged against the SWEEP_COUNT reads just before and after it.
@@ -4273,7 +4312,10 @@ module mannar_dif_tb;
 
       // Rule tests after the run's own case
       if (test_name == "overrun") overrun_rules();
-      if (test_name == "cpower") result_hold();
+      if (test_name == "cpower") begin
+        result_hold();
+        result_banks();
+      end
       if (test_name == "backtoback") result_backtoback();
       if (test_name == "traces") point_count_rules();
       if (test_name == "general") begin
