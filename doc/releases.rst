@@ -35,6 +35,9 @@ Release  Commit                       Release run     Content
 1.5      181e77a                      048             RTL repairs of the overrun rule, RESULT (third result bank),
                                                       the host bridge at a core or control reset and POINT_COUNT;
                                                       new mask set with release 1.3's pins and pin nets (section 9)
+1.6      61119ee                      050             release 1.5's mask set, every layer equal; power measured over
+                                                      the sweep window of release 1.5's RTL; the bad input of
+                                                      ``make reset-check-fault`` applies again (section 10)
 =======  ===========================  ==============  ===============================================================
 
 1.1 Building an earlier release
@@ -58,6 +61,7 @@ Release  Locked limits (``mannar_dif.limits.toml``)    Locked testbench (``tb/ma
 1.3      ``6594229e421ebc81…``                         not locked
 1.4      ``6594229e421ebc81…``                         ``8be7cd6300bddf87…`` (release 1.3's patched copy)
 1.5      ``6594229e421ebc81…``                         not locked
+1.6      ``6594229e421ebc81…``                         not locked
 =======  ============================================  ===================================================
 
 The lock now holds the limits alone, which every release holds unchanged, and no longer holds a testbench. The
@@ -544,3 +548,21 @@ internal 28.534, switching 13.152, leakage 0.016, total 41.701.
 .. include:: releases/1.5.digests
    :literal:
 
+10. Release 1.6
+===============
+
+Release 1.6 is commit ``61119ee``. It holds release 1.5's RTL and flow, and changes the sign-off's power window to the
+sweep of release 1.5's RTL (specification section 14.5), because ``make power-window`` refused the old window's start
+by 37.7 ns. Run 050 built it on 2026-12-25 from a clean checkout inside the project folder with an empty build folder,
+with ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` and ``make handoff`` on 8 flow threads, on an AMD EPYC
+with 15 cores. The sign-off (version 1.6d) gave SIGNOFF PASS with 29 checks, the lock and the power goal included.
+Every project check after it passed, the hand-off wrote and checked every view, and ``make host-port-faults`` caught
+13 of 13 faults at the release commit. The record of the run is "Run 050: release 1.6".
+
+``make layer-check RELEASE=1.5`` found all 42 layers of run 050's GDS equal to release 1.5's record, so release 1.6
+is release 1.5's mask set. Its digests were written from run 050's GDS by ``make release-record RELEASE=1.6
+RELEASE_RUN=050`` and ``make layer-record RELEASE=1.6 RELEASE_RUN=050``. The power over the new window is 41.701 mW
+at the typical corner, as over the old one.
+
+.. include:: releases/1.6.digests
+   :literal:

@@ -203,7 +203,7 @@ twelve runs, sum of run times (s)   125           144           the same runs
 
 The rise of the sum is mostly load. ``test=backtoback``, which did not change, took 7.3 s before and 9.2 s after. The
 test adds 5.7% to the core cycles of ``test=cpower``, which is about 0.7 s of its 12.5 s. ``test=workload`` is not
-changed, and ``make power-window POWER_BUILD=/var/cache/mannar_dif/surv/power`` printed::
+changed, and ``make power-window`` printed::
 
    PASS power window: 116190 to 184690 ns covers the sweep 116562.274 to 184329.400 ns with 300 ns
 

@@ -62,6 +62,8 @@ Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)
 046    03cec56 (working tree)     detailed route  -0.05     n/a        +0.12         0           n/a     n/a         ``046-repair-trial.rst``
 047    1be97c3 to 4d53c50         sign-off fail   +0.443    0          +0.073        0           0       1,135,200   ``047-repair-layout.rst``
 048    181e77a (1.5, clean)       release         +0.443    0          +0.073        0           0       1,135,196   ``048-release.rst``
+049    61119ee + testbench        bench, mutants  n/a       n/a        n/a           n/a         n/a     n/a         ``049-surviving-mutants.rst``
+050    61119ee (1.6, clean)       release         +0.443    0          +0.073        0           0       1,135,196   ``050-release.rst``
 =====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =================================
 
 Area is the standard-cell area with buffers for synthesis, the design area with the SRAMs for placement, and the

@@ -10,7 +10,7 @@ mannar_dif,exceptions,14
 mannar_dif,hold_slack_ns,0.072514
 mannar_dif,max_delays_ns,8
 mannar_dif,period_ns,8.138
-mannar_dif,power_mw,41.7014
+mannar_dif,power_mw,41.7012
 mannar_dif,setup_slack_ns,0.442879
 mannar_dif,synth_cells,113877
 mannar_dif,timed_endpoints,71525
