@@ -521,7 +521,7 @@ LEF check, antenna figures included       every item passed                     
 LEF pins and antenna bounds               202 pins equal, 202 within bounds       202 pins equal, 202 within bounds       release 1.3's
 ========================================  ======================================  ======================================  =====================
 
-Release 1.5's sign-off does not run the density rules, which run in their own configuration, nor the kit's extra rules,
-which passed once on the same layout. It treats the SRAMs as the kit's black boxes in DRC and LVS. The drop
+Release 1.6's sign-off does not run the density rules, which run in their own configuration, nor the kit's extra rules,
+which passed once on the same layout (run 050). It treats the SRAMs as the kit's black boxes in DRC and LVS. The drop
 figure holds for the TopMetal2 rows of section 3. The Liberty views were written and checked in one session for each
 mode and corner, because a session with several corners loaded gives the fast view the slow corner's delays.

@@ -562,7 +562,7 @@ Every project check after it passed, the hand-off wrote and checked every view, 
 ``make layer-check RELEASE=1.5`` found all 42 layers of run 050's GDS equal to release 1.5's record, so release 1.6
 is release 1.5's mask set. Its digests were written from run 050's GDS by ``make release-record RELEASE=1.6
 RELEASE_RUN=050`` and ``make layer-record RELEASE=1.6 RELEASE_RUN=050``. The power over the new window is 41.701 mW
-at the typical corner, as over the old one.
+at the typical corner, as over the old one. The kit's extra rules passed on run 050's GDS.
 
 .. include:: releases/1.6.digests
    :literal:

@@ -92,5 +92,11 @@ settle term failed the bench (36 minutes on 4 threads)::
 
 The mutant draw left the survivors of run 048: mutant 3 (a measured-flag slice clocked on the inverted clock), 90
 (``cp_log_ready``), 100 (row 58 of the third bank), 103 (``valid1`` without reset) and 110 (``sweep_opening``). The
-testbench after the release catches 100 and 110 (run 049). The density rules were not run again, since every layer
-equals release 1.5's, whose GDS left only the chip's TM2.c open.
+testbench after the release catches 100 and 110 (run 049). The kit's extra rules
+(``signoff run signoff/mannar_dif_extra.toml --only drc -j 4`` with its own ``--out``) passed on run 050's GDS in 42
+minutes::
+
+   PASS  drc          3 of 3 items passed, 2508 s
+
+They had not finished for release 1.5. The density rules were not run again, since every layer equals release 1.5's,
+whose GDS left only the chip's TM2.c open.

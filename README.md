@@ -70,7 +70,7 @@ release 1.3 (63.42 mW over the window in run 033, 1,135,265 um2 and 4,554 hold c
 | Coverage | 90% lines and branches | 99.12% / 98.61% | 99.12% / 98.62% | met |
 | Mutants | 85% (70% control) | 100% / 80% | 96.7% / 80% (29 of 30, 16 of 20); 29 of 30 and 18 of 20 with the testbench of run 049 | met |
 | Static IR drop | 2% per rail | 0.044% over the window | 0.052% over the window | met |
-| Density and the kit's extra rules | clean | TM2.c open, extra rules clean | density: TM2.c open, every other rule clean (run 048's GDS); extra rules not finished when this commit landed | met but TM2.c; extra rules not run to the end |
+| Density and the kit's extra rules | clean | TM2.c open, extra rules clean | density: TM2.c open, every other rule clean (run 048's GDS, every layer equal to run 050's); extra rules clean on run 050's GDS | met but TM2.c |
 
 The first plan estimated about 32,000 logic cells. The frozen design has 57,300, because `LANES` = 2 is needed for eight
 taps at four core cycles a sample (one lane gives only four), and because the channel-power result file of two banks
