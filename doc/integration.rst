@@ -295,8 +295,9 @@ While ``rst_core_n`` is low, west samples are ignored, ``vid_valid`` is low and 
 video, trace writes or verdicts. The settings return to their reset values and must be written again, while the
 coefficient and segment SRAMs keep their contents. After the release the trace store clears its points (512 core
 cycles) before a sweep can start. An access in flight in the host bridge when the reset falls is answered with SLVERR,
-and a write in flight may or may not have taken effect. A ``CLK_SEL`` write is taken at once in core reset, which the
-recovery from a source that does not start uses (section 4.2).
+unless the control side takes its answer before it sees the reset (specification, section 3.1). A write answered with
+SLVERR may or may not have taken effect. A ``CLK_SEL`` write decoded from the third ``clk_ctrl`` edge after the fall
+is taken at once, which the recovery from a source that does not start uses (section 4.2).
 
 5.3 Control reset alone
 -----------------------

@@ -199,6 +199,10 @@ Any other core-register access                               SLVERR (1.2)       
 ``CLK_SEL`` and ``CLK_STATUS`` reads, ``CLK_STATUS`` writes  local                local                                local
 ===========================================================  ===================  ===================================  ======================================
 
+The core counts as in reset in this table while the control side sees the core reset (specification, section 3.1). A
+``CLK_SEL`` write decoded after ``rst_core_n`` falls but before the control side sees the reset is answered with
+SLVERR and changes nothing, because the core takes no request in reset (section 4.3).
+
 The settled term goes false in the cycle in which a write naming the other source is taken, because it compares the
 flags with the new select. No core request can be issued after that write until the new source runs alone, and a
 ``CLK_SEL`` write out of core reset is never taken while the switch has not settled. The rule protects the clock
@@ -276,16 +280,19 @@ Host read of another point of the same bank pair    Served in any cycle in which
                                                     update. Updates always take precedence, and a read waits at most until
                                                     the pair is free.
 Host trace read during the clearing pass            Waits until the pass ends and returns zero.
+``CLEAR`` written during the clearing pass          Does not restart the pass and adds no pass, unless the core takes it
+                                                    in the pass's last cycle (specification, section 6.4).
 Coefficient or segment access during a sweep        SLVERR and nothing changes, when a sweep is active or starts in the
                                                     cycle in which the core takes the request.
 ``CLK_SEL`` write while a sweep is active or armed  Refused with SLVERR, nothing changes (SWITCH_IE and SWITCH_DONE
                                                     included). The check is made by the core, which is the only place
                                                     that arms sweeps, so no sweep can start between the check and the
-                                                    switch. While the core is in reset the write is accepted directly.
-Second ``CLK_SEL`` write during a switch (1.3)      Taken only with the core in reset. SWITCH_DONE is then set once, when
-                                                    the last selected source runs alone, and never while a stopped
-                                                    source holds the switch. Out of core reset the write is answered at
-                                                    once with SLVERR and changes nothing.
+                                                    switch. While the control side sees the core in reset (section 4.2)
+                                                    the write is taken at once.
+Second ``CLK_SEL`` write during a switch (1.3)      Taken only while the control side sees the core in reset. SWITCH_DONE
+                                                    is then set once, when the last selected source runs alone, and
+                                                    never while a stopped source holds the switch. Out of core reset the
+                                                    write is answered at once with SLVERR and changes nothing.
 Core access during a switch (1.3)                   SLVERR at once and no effect, until the selected source runs alone
                                                     (section 4.2).
 ``W1C`` of SWITCH_DONE as a switch sets it (1.2)    The set wins, and the bit stays set.

@@ -255,19 +255,20 @@ formed. Every setting returns to its reset value (interface description, section
 settings again. The coefficient and segment SRAMs keep their contents. After the reset ends, ``trace_store`` runs its
 clearing pass (section 6.4), which marks every trace point empty, and no sweep starts until the pass is complete.
 
-A host access that is in flight in the bridge when ``rst_core_n`` falls is answered with SLVERR. A write in flight may
-or may not have taken effect, and a setting it changed is reset anyway. The control side sees the core reset through a
-reset synchronizer of its own clock followed by a two-stage synchronizer, so that every control flop takes its
-assertion at the same edge, and a pulse shorter than a ``clk_ctrl`` period is held until it is seen. The two stages
-are reset by the control reset to show the core in reset, and pass the core's state by the time the slave decodes its
-first access after a control reset. Counted at the edge at which the slave decodes an access, core-side accesses are
-answered with SLVERR from the third ``clk_ctrl`` edge after ``rst_core_n`` falls until the fourth ``clk_ctrl`` edge
-after it rises (one edge later at either end when the pin changes within an edge's setup or recovery time). An access
-in the first cycle after that is served normally. In test mode, where the reset synchronizers pass the pin, the window
-ends at the second edge after the rise. An access waiting in the bridge is ended with SLVERR at the first of
-those edges, and one that reaches the bridge while the control side sees the reset is ended with SLVERR at once,
-without a request to the core. An access whose answer the control side takes before it sees the reset ends with that
-answer, so a write answered with OKAY has taken effect, and its setting is reset.
+A host access that is in flight in the bridge when ``rst_core_n`` falls is answered with SLVERR, unless the control side
+takes its answer before it sees the reset. A write answered with SLVERR may or may not have taken effect, and a setting
+it changed is reset anyway. The control side sees the core reset through a reset synchronizer of its own clock followed
+by a two-stage synchronizer, so that every control flop takes its assertion at the same edge, and a pulse shorter than a
+``clk_ctrl`` period is held until it is seen. The two stages are reset by the control reset to show the core in reset,
+and pass the core's state by the time the slave decodes its first access after a control reset. Counted at the edge at
+which the slave decodes an access, core-side accesses are answered with SLVERR from the third ``clk_ctrl`` edge after
+``rst_core_n`` falls until the fourth ``clk_ctrl`` edge after it rises (one edge later at either end when the pin
+changes within an edge's setup or recovery time). An access in the first cycle after that is served normally. In test
+mode, where the reset synchronizers pass the pin, the window ends at the second edge after the rise. An access waiting
+in the bridge is ended with SLVERR at the first of those edges, and one that reaches the bridge while the control side
+sees the reset is ended with SLVERR at once, without a request to the core. An access whose answer the control side
+takes before it sees the reset ends with that answer, so a write answered with OKAY has taken effect, and its setting is
+reset.
 
 After its own reset the core side takes no request for 32 core cycles. A request that the control side raised before
 it saw the reset has then been ended with SLVERR, so it is never performed after the reset. A request raised after
@@ -500,7 +501,8 @@ Mode                Update of each of peak, sample and rms
 The clearing pass writes zero to every word of the four banks, 512 cycles in all. It runs after every core reset and
 when the host writes ``CTRL.CLEAR``. A ``CLEAR`` written while a sweep is active waits until no sweep is active and then
 clears every point, that sweep's too. ``STATUS.CLEARING`` reads 1 from the write, and no sweep starts until the pass
-ends. A ``CLEAR`` written while the pass runs does not restart it, and one more pass follows when it ends.
+ends. A ``CLEAR`` written while the pass runs does not restart it and adds no pass. Only a ``CLEAR`` that the core
+takes in the pass's last cycle starts a new pass of 512 cycles.
 
 7. Channel power
 ================
