@@ -152,8 +152,8 @@ Releases 1.4 and 1.5 meet these bounds by keeping release 1.3's pin nets as they
 with their masters, places and orientations, and release 1.3's wiring, taken from a record of release 1.3's layout
 rebuilt from its commit (``doc/releases/1.3.pinnets``, written by ``make pin-net-record``, which takes the record only
 when its pin nets give release 1.3's antenna figures exactly). The hand-off LEF of release 1.4 is within the bounds on
-all 202 pins (run 045), and so are those of releases 1.5 and 1.6 (runs 048 and 050). Behind its port cell each input drives the
-release's own logic, so the pin capacitances of the Liberty views are the release's.
+all 202 pins (run 045), and so are those of releases 1.5, 1.6 and 1.7 (runs 048, 050 and 051). Behind its port cell
+each input drives the release's own logic, so the pin capacitances of the Liberty views are the release's.
 
 3. Supply
 =========
@@ -171,7 +171,7 @@ The power of releases 1.0 to 1.3 was given as 43.7 mW for a sustained sweep. Tha
 workload run, in which the sweep is about a tenth of the time, and so it is not the sweep's power. Release 1.3 draws
 63.4 mW at the typical corner over the sweep alone (run 033), and its static drop at that activity is 0.044%. A
 chip's power budget for those releases should use 63.4 mW. Release 1.4 draws 41.0 mW over the same window (run
-045), with a static drop of 0.044%, and releases 1.5 and 1.6, one layout, 41.7 mW (runs 048 and 050), with a
+045), with a static drop of 0.044%, and releases 1.5 to 1.7, one layout, 41.7 mW (runs 048, 050 and 051), with a
 static drop of 0.052%.
 A chip grid whose TopMetal2 pitch is coarser than 300 um over the block must repeat the analysis at the top, where the
 block's share adds to the chip's own drop. The SRAMs are fed inside the block through Metal5 straps across their
@@ -497,14 +497,15 @@ setup and hold of ``if_tdata[0]`` and ``if_tvalid``.
 9. Figures of the release run
 =============================
 
-The release run of release 1.6 (run 050) built the block from a clean checkout of the release commit with ``make
-signoff`` and ``make handoff``. Its layout is release 1.5's (run 048), every layer equal. Its sign-off gave SIGNOFF PASS, and every hand-off view passed its check, the
-comparison of the LEF's pins and antenna figures with release 1.3's included (section 2.3). The figures below come
-from release 1.6's sign-off, from the project's own checks on its layout and from the hand-off checks, beside those of
-release 1.4 (run 045). Slack is the worst over the slow, typical and fast corners.
+The release run of release 1.7 (run 051) built the block from a clean checkout of the release commit with ``make
+signoff`` and ``make handoff``. Its layout is release 1.5's (run 048), every layer equal. Its sign-off gave SIGNOFF
+PASS, and every hand-off view passed its check, the comparison of the LEF's pins and antenna figures with release 1.3's
+included (section 2.3). The figures below come from release 1.7's sign-off, from the project's own checks on its layout
+and from the hand-off checks, beside those of release 1.4 (run 045). Slack is the worst over the slow, typical and fast
+corners.
 
 ========================================  ======================================  ======================================  =====================
-Figure                                    Release 1.6 (run 050)                   Release 1.4 (run 045)                   Limit
+Figure                                    Release 1.7 (run 051)                   Release 1.4 (run 045)                   Limit
 ========================================  ======================================  ======================================  =====================
 setup slack, cellular / general / shift   +0.443 / +0.483 / +2.093 ns             +0.386 / +0.771 / +2.168 ns             0
 hold slack, cellular / general / shift    +0.110 / +0.110 / +0.073 ns             +0.045 / +0.045 / +0.045 ns             0
@@ -522,7 +523,7 @@ LEF check, antenna figures included       every item passed                     
 LEF pins and antenna bounds               202 pins equal, 202 within bounds       202 pins equal, 202 within bounds       release 1.3's
 ========================================  ======================================  ======================================  =====================
 
-Release 1.6's sign-off does not run the density rules, which run in their own configuration, nor the kit's extra rules,
+Release 1.7's sign-off does not run the density rules, which run in their own configuration, nor the kit's extra rules,
 which passed once on the same layout (run 050). It treats the SRAMs as the kit's black boxes in DRC and LVS. The drop
 figure holds for the TopMetal2 rows of section 3. The Liberty views were written and checked in one session for each
 mode and corner, because a session with several corners loaded gives the fast view the slow corner's delays.

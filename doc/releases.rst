@@ -38,6 +38,9 @@ Release  Commit                       Release run     Content
 1.6      61119ee                      050             release 1.5's mask set, every layer equal; power measured over
                                                       the sweep window of release 1.5's RTL; the bad input of
                                                       ``make reset-check-fault`` applies again (section 10)
+1.7      484f417                      051             release 1.6's mask set, every layer equal; the testbench's
+                                                      test of all three result banks; corrected documents of the
+                                                      clearing pass and the core reset (section 11)
 =======  ===========================  ==============  ===============================================================
 
 1.1 Building an earlier release
@@ -62,6 +65,7 @@ Release  Locked limits (``mannar_dif.limits.toml``)    Locked testbench (``tb/ma
 1.4      ``6594229e421ebc81…``                         ``8be7cd6300bddf87…`` (release 1.3's patched copy)
 1.5      ``6594229e421ebc81…``                         not locked
 1.6      ``6594229e421ebc81…``                         not locked
+1.7      ``6594229e421ebc81…``                         not locked
 =======  ============================================  ===================================================
 
 The lock now holds the limits alone, which every release holds unchanged, and no longer holds a testbench. The
@@ -565,4 +569,26 @@ RELEASE_RUN=050`` and ``make layer-record RELEASE=1.6 RELEASE_RUN=050``. The pow
 at the typical corner, as over the old one. The kit's extra rules passed on run 050's GDS.
 
 .. include:: releases/1.6.digests
+   :literal:
+
+11. Release 1.7
+===============
+
+Release 1.7 is commit ``484f417``. It holds release 1.6's RTL, constraints and flow, the testbench's test of all three
+result banks (run 049), and corrected passages of the specification (sections 3.1 and 6.4), the interface description
+(sections 4.2 and 6) and the integration notes (section 5.2) on a ``CLEAR`` during the clearing pass and on host
+accesses at a core reset. Run 051 built it on 2026-12-25 from a clean checkout inside the project folder with an empty
+build folder, with ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` and ``make handoff`` on 8 flow threads, on an
+AMD EPYC with 15 cores. The sign-off (version 1.6d) gave SIGNOFF PASS with 29 checks, the lock and the power goal
+included, and its mutant figures are 29 of 30 and 18 of 20. Every project check after it passed, the hand-off wrote
+and checked every view, and ``make host-port-faults`` caught 13 of 13 faults at the release commit. ``make
+release-versions`` read the same five versions as for release 1.1 (section 3.2). The record of the run is "Run 051:
+release 1.7".
+
+``make layer-check RELEASE=1.6`` found all 42 layers of run 051's GDS equal to release 1.6's record, so release 1.7
+is release 1.6's mask set. Its digests were written from run 051's GDS by ``make release-record RELEASE=1.7
+RELEASE_RUN=051`` and ``make layer-record RELEASE=1.7 RELEASE_RUN=051``. The density and extra rules were not run
+again on the equal layers.
+
+.. include:: releases/1.7.digests
    :literal:

@@ -64,6 +64,7 @@ Run    Commit                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)
 048    181e77a (1.5, clean)       release         +0.443    0          +0.073        0           0       1,135,196   ``048-release.rst``
 049    61119ee + testbench        bench, mutants  n/a       n/a        n/a           n/a         n/a     n/a         ``049-surviving-mutants.rst``
 050    61119ee (1.6, clean)       release         +0.443    0          +0.073        0           0       1,135,196   ``050-release.rst``
+051    484f417 (1.7, clean)       release         +0.443    0          +0.073        0           0       1,135,196   ``051-release.rst``
 =====  =========================  ==============  ========  =========  ============  ==========  ======  ==========  =================================
 
 Area is the standard-cell area with buffers for synthesis, the design area with the SRAMs for placement, and the

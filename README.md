@@ -7,7 +7,7 @@ host port. It is one flat hardened block, `mannar_dif`, on IHP SG13G2, timed at 
 
 ![Floorplan of mannar_dif: SRAMs at the west, north and east edges, pin groups by edge, spare-cell groups over the standard-cell density](doc/figures/layout.png)
 
-Floorplan of the final layout of release 1.6 (run 050, commit 61119ee, release 1.5's layout, die 2464.56 x 1232.28
+Floorplan of the final layout of release 1.7 (run 051, commit 484f417, release 1.5's layout, die 2464.56 x 1232.28
 um): the eight SRAMs with their instance names and signal-pin edges, the signal pins by edge and port group, the 83 spare-cell groups, and
 the standard-cell density as a tone; routing and fill are left out. [doc/figures/layout_density.png](doc/figures/layout_density.png)
 shows placement and routing density. Both are drawn by `make picture` from the final database.
@@ -20,6 +20,7 @@ and the mask layers that changed.
 
 | Release | Commit | Release run | Content |
 |---|---|---|---|
+| 1.7 | 484f417 | 051 | release 1.6's mask set, every layer equal: the testbench's test of all three result banks, and corrected documents of a `CLEAR` during the clearing pass and of host accesses at a core reset |
 | 1.6 | 61119ee | 050 | release 1.5's mask set, every layer equal: the sign-off's power window follows the sweep of release 1.5's RTL, which starts 114 ns earlier, and the bad input of `make reset-check-fault` applies again |
 | 1.5 | 181e77a | 048 | RTL repairs: an early beat while the next sweep's start waits is an overrun of the last sample; `RESULT` keeps the last completed sweep, with a third result bank; the control side takes the core reset through a synchronizer, and the core side waits 32 cycles after its reset, so a host access in flight is never performed after the reset; the bridge's held request and answer have no reset; `POINT_COUNT` is taken at completion. New mask set with release 1.3's pins and pin nets |
 | 1.4 | 31bfc06 | 045 | new mask set with release 1.3's function: 283 more clock gates put 6,066 of the core's flops behind gates, power over the sweep 41.04 mW against 63.42 mW; release 1.3's die, pins and pin nets, with the LEF's antenna figures within release 1.3's on all 202 pins |
@@ -28,22 +29,23 @@ and the mask layers that changed.
 | 1.1 | d84d57f | 020 | spare cells, ECO stage that routes only the changed nets, fill, LEF antenna figures, clock distortion at its cause, a placement order that no longer follows memory addresses; RTL unchanged |
 | 1.0 | 946d944 | 017 | first signed-off layout and hand-off views |
 
-Release 1.6 is commit 61119ee. Its release run (run 050) built it from a clean checkout with an empty build folder,
+Release 1.7 is commit 484f417. Its release run (run 051) built it from a clean checkout with an empty build folder,
 and `make signoff` gave SIGNOFF PASS with lock, goals and `--record`, every own check after it passed, and `make
 handoff` wrote and checked every view, the LEF's pins and antenna figures against release 1.3's record included. All
-42 layers of its GDS equal release 1.5's record. Release 1.5 (commit 181e77a, run 048) measured its power over a
-window that `make power-window` refuses, 37.7 ns short of the sweep's start margin, and at its commit one bad input
-of `make reset-check-fault` no longer applied. Release 1.6 mends both and changes nothing else. The continuous
-integration (`.ci/run` in a clean clone with an empty `HOME`) passed at 61119ee in 19 minutes 50 seconds.
+42 layers of its GDS equal release 1.6's record, which equals release 1.5's. Release 1.7 adds the testbench's test of
+all three result banks (run 049), so its sign-off catches 18 of 20 control mutants where release 1.6's caught 16, and
+corrects three passages of the documents on the clearing pass and the core reset (section "What is closed and what
+is open"). The RTL, constraints and flow are release 1.6's. `make host-port-faults` caught 13 of 13 faults at
+484f417.
 
 ## Targets and results
 
 Each figure names the run that gave it; runs are recorded in [runs/](runs/README.rst). Release 1.4's column is its
-release run (045) and release 1.6's its release run (050), whose layout is release 1.5's (run 048) with the same
+release run (045) and release 1.7's its release run (051), whose layout is release 1.5's (run 048) with the same
 figures. The first four rows are release 1.4's targets against
 release 1.3 (63.42 mW over the window in run 033, 1,135,265 um2 and 4,554 hold cells in run 030).
 
-| Target | Limit | Release 1.4, run 045 | Release 1.6, run 050 | State |
+| Target | Limit | Release 1.4, run 045 | Release 1.7, run 051 | State |
 |---|---|---|---|---|
 | Power over the sweep window, typical | at most 85% of release 1.3's 63.42 mW, 53.907 mW | 41.04 mW | 41.70 mW, 65.8% of release 1.3's, over 116,190 to 184,690 ns | met |
 | Logic cell area | not above release 1.3's 1,135,265 um2 | 1,035,503 um2 | 1,135,196 um2 (third result bank, 45 SRAM output buffers) | met, 69 um2 below |
@@ -60,7 +62,7 @@ release 1.3 (63.42 mW over the window in run 033, 1,135,265 um2 and 4,554 hold c
 | Antenna figures in the LEF | bounds of release 1.3's | 202 of 202 within | 202 of 202 within | met |
 | Throughput and latency at the widest RBW | 4.0 cycles a sample, 22 edges | 4.000, 21 | 4.000, 21 | met |
 | Clock-switch test | 20 switches, under 50,000 cycles, phase 4.0 ns | 21,907 cycles, 4.069 ns | 21,909 cycles, 4.069 ns on the RTL and both netlists ([results](doc/switch_test.rst)) | met |
-| Core access while a switch is unsettled | SLVERR at once | 13 of 13 hand-made faults caught | 13 of 13 caught at commit 61119ee | met |
+| Core access while a switch is unsettled | SLVERR at once | 13 of 13 hand-made faults caught | 13 of 13 caught at commit 484f417 | met |
 | Reset-domain crossings (`make reset-check`) | no reset read as data, no reset on crossing data | 12 and 9 findings (not checked then) | none; 21 findings on the repair reverted | met |
 | Slew, capacitance, fanout; routing; antennas; parasitics; DRC | clean | clean | clean | met |
 | Equivalence, structure, placement, grid, LVS | clean | clean | clean | met |
@@ -68,9 +70,9 @@ release 1.3 (63.42 mW over the window in run 033, 1,135,265 um2 and 4,554 hold c
 | Scan chains | 7 balanced within 10%, 1 control | 1,025 flops each, 183 | 1,194 to 1,195 flops each, 183; shift simulation 8 of 8 | met |
 | Four-state outputs after reset | no X | 5 of 5 | 5 of 5 | met |
 | Coverage | 90% lines and branches | 99.12% / 98.61% | 99.12% / 98.62% | met |
-| Mutants | 85% (70% control) | 100% / 80% | 96.7% / 80% (29 of 30, 16 of 20); 29 of 30 and 18 of 20 with the testbench of run 049 | met |
+| Mutants | 85% (70% control) | 100% / 80% | 96.7% / 90% (29 of 30, 18 of 20) | met |
 | Static IR drop | 2% per rail | 0.044% over the window | 0.052% over the window | met |
-| Density and the kit's extra rules | clean | TM2.c open, extra rules clean | density: TM2.c open, every other rule clean (run 048's GDS, every layer equal to run 050's); extra rules clean on run 050's GDS | met but TM2.c |
+| Density and the kit's extra rules | clean | TM2.c open, extra rules clean | density: TM2.c open, every other rule clean (run 048's GDS, every layer equal to run 051's); extra rules clean on run 050's GDS, every layer equal to run 051's | met but TM2.c |
 
 The first plan estimated about 32,000 logic cells. The frozen design has 57,300, because `LANES` = 2 is needed for eight
 taps at four core cycles a sample (one lane gives only four), and because the channel-power result file of two banks
@@ -103,20 +105,21 @@ read a third of the extracted capacitance on those nets; and the ten clock-gate 
 500 um get `sg13g2_inv_16`. Runs 046 and 047 record them.
 
 Release 1.6 holds release 1.5's layout, and measures its power over the sweep window that `make power-window` takes
-for release 1.5's RTL (run 050). After release 1.6 the testbench gained a test that reuses all three result banks
-(`test=cpower`, run 049), which catches two of the three survivors of the sign-off's mutant draw: row 58 of the third
-bank never written, and `sweep_opening` holding the measured flags at a sweep start.
+for release 1.5's RTL (run 050). Release 1.7 holds the same layout, and its testbench has a test that reuses all three
+result banks (`test=cpower`, run 049), which catches two of the three survivors of release 1.6's mutant draw: row 58
+of the third bank never written, and `sweep_opening` holding the measured flags at a sweep start. Its documents now
+state that a `CLEAR` during the clearing pass adds no pass unless the core takes it in the pass's last cycle
+(specification section 6.4), that an access in flight at a core reset ends with its own answer when the control side
+takes that answer before it sees the reset (section 3.1), and that a `CLK_SEL` write is taken at once only while the
+control side sees the core reset, from the third `clk_ctrl` edge after the fall (interface description section 4.2).
 
-Open for release 1.6, each with its figure and cause:
+Open for release 1.7, each with its figure and cause:
 
 - **One mutant survivor that no test can reach.** Mutant 3 clocks the measured-flag slice
   `u_cpower.g_measured[1].g_slice[0]` on the inverted clock, so the slice loads half a cycle early the value that the
   design loads at the next edge. Run 049 works through the RTL that no reader samples a flag of that bank in that half
   cycle, because a bank is never written or cleared while it is shown or read by a verdict pass. The argument is by
-  hand, for `scan_en` low, without a formal tool (`signoff/pending`). The bars pass (29 of 30, 18 of 20 with run
-  049's testbench).
-- Release 1.6's own sign-off (run 050) ran the testbench of its commit, so its mutant figures are run 048's (29 of
-  30, 16 of 20), and run 049's test is not part of a release yet.
+  hand, for `scan_en` low, without a formal tool (`signoff/pending`). The bars pass (29 of 30, 18 of 20, run 051).
 - Skew (0.562 ns) and insertion (2.320 ns) are 8 ps and 30 ps above release 1.4's, distortion 35.2 ps against 26.4
   ps, and the phase at the slow corner 4.038 ns against 4.043 ns, each within its limit. Hold has more margin than
   release 1.4 (+0.073 ns against +0.045 ns), and less than release 1.3's (+0.116 / +0.093 ns).
@@ -148,8 +151,8 @@ Open from earlier releases, each with its figure and cause:
 - The spare-diode case (run 027) and release 1.3's own route each used one diode; a net in violation far from every
   free diode, and two diodes in one session after the fix of run 028, have not occurred.
 - Fill is in the GDS only, and the sign-off extracts the database, so the signed-off timing leaves it out. Measured
-  as grounded wires, the pessimistic bound, it takes release 1.6's worst setup slack at the slow corner from +0.443 to
-  +0.220 ns in the cellular mode and from +0.483 to +0.225 ns in the general mode (run 050, `make fill-rc`,
+  as grounded wires, the pessimistic bound, it takes release 1.7's worst setup slack at the slow corner from +0.443 to
+  +0.220 ns in the cellular mode and from +0.483 to +0.225 ns in the general mode (run 051, `make fill-rc`,
   specification section 11.6). The chip team should extract the filled layout before tape-out.
 - Release 1.1 was rebuilt on a machine of the same kind as run 020's (AMD EPYC, 15 cores, run 023), so no second kind
   of machine has confirmed the placement order fix.
@@ -160,7 +163,7 @@ Open from earlier releases, each with its figure and cause:
   machine's.
 - The static drop holds for TopMetal2 rows 300 um apart (specification section 11.3); a coarser chip grid needs the
   analysis again at the top.
-- Power (63.42 mW for release 1.3 over the sweep window, 41.04 mW for release 1.4, 41.70 mW for releases 1.5 and 1.6) leaves out glitches, because its
+- Power (63.42 mW for release 1.3 over the sweep window, 41.04 mW for release 1.4, 41.70 mW for releases 1.5 to 1.7) leaves out glitches, because its
   activity comes from a simulation without cell delays.
 - Capture in test mode is not a sign-off mode; the integration notes (section 6) say what the chip's test constraints
   must cover.
@@ -178,7 +181,7 @@ cells (12,300 um2), from a trial synthesis of the unit alone.
 | File | Content | Check |
 |---|---|---|
 | `mannar_dif.gds` | layout with its fill | sign-off DRC and LVS, density in its own configuration |
-| `mannar_dif.lef` | abstract, obstructions with the pins cut out, antenna figures on every signal pin | `scripts/handoff/check_lef.tcl`; `scripts/pins/lef_pins.py` against release 1.3's pins and antenna figures, 202 of 202 within the bounds (run 050) |
+| `mannar_dif.lef` | abstract, obstructions with the pins cut out, antenna figures on every signal pin | `scripts/handoff/check_lef.tcl`; `scripts/pins/lef_pins.py` against release 1.3's pins and antenna figures, 202 of 202 within the bounds (run 051) |
 | `mannar_dif.v` | final netlist, spares included | sign-off equivalence and gate simulation |
 | `mannar_dif_{slow,typ,fast}.spef` | parasitics for each RC corner, without the fill | typ equals the sign-off's extraction |
 | `mannar_dif_{cellular,general,shift}.sdc` | stand-alone constraints of each mode | `scripts/handoff/check_sdc.tcl`, read back in a fresh timer |
