@@ -81,6 +81,9 @@ included. ``make release-record`` and ``make layer-record`` wrote ``doc/releases
 
    PASS host-port-faults: 13_late_term fails the bench
 
+``.ci/run`` in a clean clone of commit 4d36f89, which adds this record and the release's documents, with an empty
+``HOME`` passed every step in 17 minutes 49 seconds.
+
 Not run
 =======
 

@@ -36,7 +36,8 @@ handoff` wrote and checked every view, the LEF's pins and antenna figures agains
 all three result banks (run 049), so its sign-off catches 18 of 20 control mutants where release 1.6's caught 16, and
 corrects three passages of the documents on the clearing pass and the core reset (section "What is closed and what
 is open"). The RTL, constraints and flow are release 1.6's. `make host-port-faults` caught 13 of 13 faults at
-484f417.
+484f417. The continuous integration (`.ci/run` in a clean clone with an empty `HOME`) passed at 4d36f89, the commit of
+the release's documents, in 17 minutes 49 seconds.
 
 ## Targets and results
 
